@@ -9,7 +9,8 @@ module rocs_reset_delay (
     logic request_n;
     logic first_stage;
     logic second_stage;
-    logic [14:0] history;
+    logic request_seen_n;
+    logic [14:2] history;
 
     assign request_n = reset_n & ~hold;
 
@@ -18,12 +19,21 @@ module rocs_reset_delay (
     // not passed on.
     always_ff @(posedge clk) begin
         first_stage <= request_n;
-        second_stage <= first_stage | (|history[14:1]);
+        second_stage <= first_stage | request_seen_n | (|history);
     end
 
     // assertion delay
+    // The history takes the request through a synchronizer of its own. Sampled by a plain flop
+    // beside first_stage, synthesis merges the two, and first_stage then feeds a second load.
+    rocs_sync u_history_sync (
+        .clk(clk),
+        .rst_n(1'b1),
+        .d(request_n),
+        .q(request_seen_n)
+    );
+
     always_ff @(posedge clk) begin
-        history <= {history[13:0], request_n};
+        history <= {history[13:2], request_seen_n};
     end
 
     // test mode bypass, so that scan shift through the stages resets nothing
