@@ -135,11 +135,11 @@ xcheck:
 	python3 scripts/xcheck.py
 	python3 scripts/xcheck.py --bad tests/cases/xcheck_bad/hout_valid_without_reset.patch
 
-# every level from a clean checkout, then the sign-off command and the project's own checks
+# every level from a clean checkout, then the sign-off command, which records its figures in runs/signoff.csv, and the project's own checks
 SIGNOFF_OUT := $(BUILD)/signoff
 signoff: $(BUILD)/final.gds
 	@failed=0; \
-	signoff run signoff/rocs_chip.toml -j 8 --out $(SIGNOFF_OUT) || failed=1; \
+	signoff run signoff/rocs_chip.toml -j 8 --record --out $(SIGNOFF_OUT) || failed=1; \
 	$(MAKE) --no-print-directory clock_report || failed=1; \
 	$(MAKE) --no-print-directory clock_report_bad || failed=1; \
 	$(MAKE) --no-print-directory check_floorplan || failed=1; \
