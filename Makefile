@@ -12,7 +12,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES PLANNED_CELL_AREA
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan scan pdn place cts route final gds signoff clock_report clock_report_bad check_floorplan scan_shift xcheck host_output_pin_timing clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route final gds signoff clock_report clock_report_bad check_floorplan scan_shift xcheck host_output_pin_timing ir_map clean FORCE
 all: place
 
 # a stamp file is rewritten only when the hash of what it covers changes, so stages follow content and not dates
@@ -146,7 +146,19 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory scan_shift || failed=1; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
 	$(MAKE) --no-print-directory host_output_pin_timing || failed=1; \
+	$(MAKE) --no-print-directory ir_map || failed=1; \
 	exit $$failed
+
+# static drop maps from sign-off's pin voltages at the power virus, scaled to 1.25 times its power,
+# and a voltage file with a short line must fail
+ir_map:
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/ir --scale 1.25 --out $(BUILD)/reports/ir_power_virus
+	@if python3 scripts/ir_map.py --ir tests/cases/ir_bad --out $(BUILD)/reports/ir_bad > $(BUILD)/logs/ir_map_bad.log 2>&1; then \
+	    echo "ir_map accepted the bad case in tests/cases/ir_bad"; exit 1; \
+	else \
+	    grep FAIL $(BUILD)/logs/ir_map_bad.log; echo "bad case refused as it must be"; \
+	fi
 
 # the placed design must pass, and the rotated-macro case must be refused
 check_floorplan: $(BUILD)/place.odb
