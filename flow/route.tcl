@@ -50,10 +50,16 @@ foreach inst [$block getInsts] {
 set decaps 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    set occupied [expr {[dict exists $rows [$box yMin]] ? [lsort -integer -index 0 [dict get $rows [$box yMin]]] : {}}]
+    set occupied {}
+    if {[dict exists $rows [$box yMin]]} {
+        foreach span [dict get $rows [$box yMin]] {
+            if {[lindex $span 1] > [$box xMin] && [lindex $span 0] < [$box xMax]} { lappend occupied $span }
+        }
+    }
     set free_from [$box xMin]
-    foreach span [concat $occupied [list [list [$box xMax] [$box xMax]]]] {
+    foreach span [concat [lsort -integer -index 0 $occupied] [list [list [$box xMax] [$box xMax]]]] {
         lassign $span left right
+        set left [expr {min($left, [$box xMax])}]
         set count [expr {max(0, ($left - $free_from - $reserve) / $decap_width)}]
         for {set index 0} {$index < $count} {incr index} {
             set decap [odb::dbInst_create $block $decap_master DECAP_$decaps]
