@@ -12,8 +12,16 @@ read_slang --top $design_name --keep-hierarchy --ignore-assertions {*}$::env(RTL
 setattr -unset init
 hierarchy -check -top $design_name
 
+# register arrays
+# arrays become flops word by word before the memory passes run. Their port merging would widen an
+# array written at constant indices (the packer's windows) into two 136-bit words and renumber its flops
+yosys proc
+memory_collect
+memory_map
+
 # generic synthesis, hierarchy kept
-synth -top $design_name
+# state machines keep their RTL encoding, so that the state flops pair by name with the RTL's registers
+synth -top $design_name -nofsm
 opt_clean -purge
 
 # flops named after their registers
