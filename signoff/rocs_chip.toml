@@ -84,8 +84,16 @@ reason = "5 pF of board load on each output pad, inside the 16 mA pad's delay ta
 [[crossing]]
 scheme = "other"
 modes = ["shift"]
-from = ["rst_n", "trst_n", "u_core.u_hostif.u_parser.reader_ready_reg", "u_core.u_mbist.bist_hold_reg", "u_core.u_sfe.write_pointer_gray[*]_reg", "u_core.u_hostif.u_input.packet_length[3]_reg"]
-reason = "in test mode rst_n and trst_n reach every domain directly and are held static while shifting, and the BIST hold and the core ready flag no longer reach the resets; the last flops of chains 6 and 7 drive tx_data[0] and tx_data[1] through the test multiplexers and are read at the pads"
+from = ["rst_n", "trst_n", "u_core.u_hostif.u_parser.reader_ready_reg", "u_core.u_mbist.bist_hold_reg"]
+reason = "in test mode rst_n and trst_n reach every domain directly and are held static while shifting, and the BIST hold and the core ready flag no longer reach the resets"
+
+# the stitcher picks the last flop of each chain by placement, so the entry names the port
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["u_core.*"]
+to = ["tx_data"]
+reason = "the last flops of the adc_clk and hin_clk chains drive tx_data[0] and tx_data[1] through the test multiplexers, and the tester reads them at the pads a shift period later"
 
 [[crossing]]
 scheme = "synchroniser"
