@@ -12,7 +12,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES PLANNED_CELL_AREA
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan scan pdn place cts route final gds signoff clock_report clock_report_bad check_floorplan scan_shift xcheck host_output_pin_timing ir_map clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route final gds signoff clock_report clock_report_bad check_floorplan scan_shift xcheck host_output_pin_timing ir_map ir_workload clean FORCE
 all: place
 
 # a stamp file is rewritten only when the hash of what it covers changes, so stages follow content and not dates
@@ -147,6 +147,7 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory xcheck || failed=1; \
 	$(MAKE) --no-print-directory host_output_pin_timing || failed=1; \
 	$(MAKE) --no-print-directory ir_map || failed=1; \
+	$(MAKE) --no-print-directory ir_workload || failed=1; \
 	exit $$failed
 
 # static drop maps from sign-off's pin voltages at the power virus, scaled to 1.25 times its power,
@@ -158,6 +159,20 @@ ir_map:
 	    echo "ir_map accepted the bad case in tests/cases/ir_bad"; exit 1; \
 	else \
 	    grep FAIL $(BUILD)/logs/ir_map_bad.log; echo "bad case refused as it must be"; \
+	fi
+
+# static drop maps of the workload at 1.25 times its power, from the bench's activity on the RTL,
+# and an activity file that names no register must fail
+ir_workload: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	python3 scripts/workload_activity.py --work $(BUILD)/workload_activity --out $(BUILD)/reports/workload_activity.txt
+	$(OPENROAD) scripts/ir_workload.tcl
+	python3 scripts/ir_map.py --ir $(BUILD)/reports/ir_workload --scale 1.25 --out $(BUILD)/reports/ir_workload
+	@if IR_ACTIVITY=tests/cases/ir_workload_bad/activity.txt IR_OUT=$(BUILD)/reports/ir_workload_bad \
+	    $(OPENROAD) scripts/ir_workload.tcl > $(BUILD)/logs/ir_workload_bad.log 2>&1; then \
+	    echo "ir_workload accepted the bad case in tests/cases/ir_workload_bad"; exit 1; \
+	else \
+	    grep FAIL $(BUILD)/logs/ir_workload_bad.log; echo "bad case refused as it must be"; \
 	fi
 
 # the placed design must pass, and the rotated-macro case must be refused
