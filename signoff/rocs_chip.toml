@@ -109,4 +109,5 @@ reason = "input FIFO words are read only behind the synchronized Gray write poin
 scheme = "reset"
 modes = ["func", "bist"]
 from = ["rst_n", "trst_n", "u_core.u_hostif.u_parser.reader_ready_reg", "u_core.u_mbist.bist_hold_reg"]
-reason = "rst_n and the BIST hold enter the functional reset synchronizers, trst_n the test reset synchronizers; the core side's ready flag holds the host input side until the core domain is out of reset"
+gated_by = ["u_core.u_tx_reset_delay.history[*]_reg", "u_core.u_tx_reset_delay.u_history_sync.*_reg"]
+reason = "rst_n and the BIST hold enter the functional reset synchronizers, trst_n the test reset synchronizers; the core side's ready flag holds the host input side until the core domain is out of reset; in the transmitter reset delay the request history, taken through its own synchronizer, holds the second stage released for 15 cycles after the request, which delays the reset's assertion and leaves its release to the two stages"
