@@ -9,9 +9,8 @@ set_input_delay -clock clk -min 0.0 [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
 
 # scan enable
-# shift runs at 40 ns and leaves scan_en 30 ns, which no path here comes near, so scan_en is held to hold alone
+# scan_en is timed against clk from its pad with no external delay, so its setup budget here is a core period against 30 ns in shift, and repair sees its setup and its hold without an exception
 set_input_delay -clock clk 0.0 [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
 
 # forwarded transmitter clock
 # with both corners loaded the tx_clk latency mixes them, so the transmitter outputs are left out of repair and judged one corner at a time in the stage reports

@@ -149,6 +149,7 @@ set_dont_touch [get_cells $buffer_names]
 
 # trees below the tap, below the clock gates and on the other clocks
 # the tree builder is given these nets, so that it leaves the trunk alone
+# its buffers stay where the tree puts them and are legalized afterwards, because moving them clear of the macros left leaves up to 1 mm from their registers
 set clock_nets [list [$tap_net getName]]
 foreach iterm $gates {
     lappend clock_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
@@ -158,7 +159,102 @@ foreach port {adc_clk hin_clk tck} {
 }
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf $tree_root_buffer -buf_list $tree_buffers \
     -sink_clustering_enable -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_diameter \
-    -distance_between_buffers $tree_buffer_distance -apply_ndr none -dont_use_dummy_load -no_insertion_delay -repair_clock_nets
+    -distance_between_buffers $tree_buffer_distance -apply_ndr none -dont_use_dummy_load -no_insertion_delay -repair_clock_nets -no_obstruction_aware
+
+# a leaf buffer on a clock net, placed at the centre of the clock pins that it takes over
+proc add_leaf {name master parent iterms} {
+    global block
+    set leaf [odb::dbInst_create $block $master $name]
+    set leaf_net [odb::dbNet_create $block ${name}_net]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $parent
+    [$leaf findITerm X] connect $leaf_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $leaf_net
+    }
+    $leaf setLocation [expr {$sum_x / [llength $iterms] - [$master getWidth] / 2}] [expr {$sum_y / [llength $iterms] - [$master getHeight] / 2}]
+    $leaf setPlacementStatus PLACED
+}
+
+# host output registers
+# the host output budget counts from the mean clock arrival, so the registers at the host output pads are clocked a level early, within the 0.3 ns that port registers may lie from the mean
+set host_registers {}
+foreach bterm [$block getBTerms] {
+    if {![string match hout* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set pad_input [[$iterm getInst] findITerm c2p]
+        if {$pad_input eq "NULL" || [[$pad_input getNet] getFirstOutput] eq "NULL"} continue
+        set register [[[$pad_input getNet] getFirstOutput] getInst]
+        if {[$register findITerm CLK] eq "NULL" && [$register findITerm A] ne "NULL"} {
+            set register [[[[$register findITerm A] getNet] getFirstOutput] getInst]
+        }
+        lappend host_registers [$register getName]
+    }
+}
+
+# registers on branch buffers
+# the tree builder hangs a few registers straight on buffers that also feed lower levels, which clocks them a level early through a long wire, so they get a leaf buffer of their own at their centre
+# host output registers get theirs beside the branch buffer instead, which keeps them a level early
+set extra_leaves 0
+set host_leaves 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_buffers} continue
+    set registers {}
+    set host {}
+    set branches 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getName] in $tree_buffers} {
+            incr branches
+        } elseif {[[$iterm getInst] getName] in $host_registers} {
+            lappend host $iterm
+        } else {
+            lappend registers $iterm
+        }
+    }
+    if {!$branches} continue
+    set master [[$driver getInst] getMaster]
+    if {[llength $registers]} {
+        add_leaf clock_leaf_$extra_leaves $master $net $registers
+        incr extra_leaves
+    }
+    if {[llength $host]} {
+        add_leaf clock_host_leaf_$host_leaves $master [[[$driver getInst] findITerm A] getNet] $host
+        incr host_leaves
+    }
+}
+puts "leaf buffers for registers on branch buffers: $extra_leaves, for host output registers: $host_leaves"
+
+# distant registers
+# a register far from its leaf buffer sees a slow clock edge, so registers beyond the leaf reach move to a sibling leaf buffer at their centre, which keeps them at the same depth
+set sibling_leaves 0
+set reach [expr {round($leaf_reach * $dbu)}]
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_buffers} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set distant {}
+    set branches 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[[$iterm getInst] getMaster] getName] in $tree_buffers} { incr branches }
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} { lappend distant [list $iterm $x $y] }
+    }
+    if {$branches || ![llength $distant]} continue
+    add_leaf clock_sibling_$sibling_leaves [[$driver getInst] getMaster] [[[$driver getInst] findITerm A] getNet] [lmap entry $distant {lindex $entry 0}]
+    incr sibling_leaves
+}
+puts "sibling leaf buffers for distant registers: $sibling_leaves"
 
 # clock fanout
 # the tree builder leaves some roots driving 16 buffers, over the kit's fanout limit of 8 that binds clocks too, so such a driver gets a twin beside it that takes the western half of its loads
@@ -198,42 +294,132 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source constraints/flow.tcl
 
-# skew balancing
-# a leaf buffer whose registers are clocked well ahead of the latest ones gets a delay buffer in front of it, round by round, to bring the spread of clk within the skew target without raising the insertion delay
-set balance_master [[ord::get_db] findMaster $balance_buffer]
-set balance_buffers 0
-for {set round 0} {$round < $balance_rounds} {incr round} {
-    estimate_parasitics -placement
-    set latest 0.0
-    set leaves [dict create]
+# clock sinks
+# every clk register and macro pin with its arrival, the leaf buffer that drives it and the clock gate above that, if any
+proc gate_above {inst} {
+    while {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+        set input [$inst findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} { return "" }
+        set inst [[[$input getNet] getFirstOutput] getInst]
+    }
+    return $inst
+}
+
+proc clock_sinks {} {
+    set gate_of [dict create]
+    set sinks {}
     foreach pin [all_registers -clock clk -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        set latest [expr {max($latest, $arrival)}]
+        if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
         set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-        if {[[$leaf getMaster] getName] in $tree_buffers} { dict lappend leaves $leaf $arrival }
+        if {![dict exists $gate_of $leaf]} { dict set gate_of $leaf [gate_above $leaf] }
+        lappend sinks [list [get_property $pin arrival_max_rise] $leaf [dict get $gate_of $leaf]]
     }
-    set early {}
-    dict for {leaf arrivals} $leaves {
-        if {[tcl::mathfunc::min {*}$arrivals] < $latest - $skew_target && [tcl::mathfunc::max {*}$arrivals] < $latest - $balance_step} {
-            lappend early $leaf
-        }
-    }
-    puts [format "balance round %d: latest %.3f ns, %d early leaves" $round $latest [llength $early]]
-    if {![llength $early]} break
-    foreach leaf $early {
-        set input [$leaf findITerm A]
-        set parent [$input getNet]
+    return $sinks
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# a chain of balance buffers in front of a clock pin, placed at its cell
+proc insert_delay {iterm count} {
+    global block balance_master balance_buffers
+    for {set index 0} {$index < $count} {incr index} {
+        set parent [$iterm getNet]
         set buffer [odb::dbInst_create $block $balance_master clock_balance_$balance_buffers]
         set net [odb::dbNet_create $block clock_balance_net_$balance_buffers]
         $net setSigType CLOCK
-        $input disconnect
-        $input connect $net
+        set kept [$parent isDoNotTouch]
+        $parent setDoNotTouch 0
+        $iterm disconnect
         [$buffer findITerm A] connect $parent
+        $parent setDoNotTouch $kept
         [$buffer findITerm X] connect $net
-        $buffer setLocation {*}[$leaf getLocation]
+        $iterm connect $net
+        $buffer setLocation {*}[[$iterm getInst] getLocation]
         $buffer setPlacementStatus PLACED
         incr balance_buffers
     }
+}
+
+# the placement estimate misorders the branches against the routed Metal4 and Metal5 clock, so the branches are balanced on global route parasitics
+proc routed_estimate {} {
+    detailed_placement
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+}
+
+set balance_master [[ord::get_db] findMaster $balance_buffer]
+set balance_buffers 0
+
+# gated branches
+# a gated tree is shallower than the ungated one, so its gate gets balance buffers ahead of its clock pin to bring the mean arrival of its registers level with the ungated registers
+# a gated branch that comes out late is moved from the gate tap to the tap's own input
+# extraction puts the gated branches about 0.2 ns earlier against the ungated registers than the global route estimate does, so the gates are aimed that much later
+set tap_input [[[$block findInst clock_tap] findITerm A] getNet]
+for {set round 0} {$round < $gate_rounds} {incr round} {
+    routed_estimate
+    set ungated {}
+    set branches [dict create]
+    foreach sink [clock_sinks] {
+        lassign $sink arrival leaf gate
+        if {$gate eq ""} { lappend ungated $arrival } else { dict lappend branches [$gate getName] $arrival }
+    }
+    set level [mean $ungated]
+    set moves 0
+    foreach iterm $gates {
+        set gate [$iterm getInst]
+        set shift [expr {$level + $gate_route_offset - [mean [dict get $branches [$gate getName]]]}]
+        puts [format "gate round %d: %s %+.3f ns" $round [$gate getName] $shift]
+        if {$shift > $balance_step / 2} {
+            insert_delay $iterm [expr {round($shift / $balance_step)}]
+            incr moves
+        } elseif {$shift < -$balance_step / 2 && [[$iterm getNet] getName] eq [$gate_net getName]} {
+            $gate_net setDoNotTouch 0
+            $tap_input setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $tap_input
+            $gate_net setDoNotTouch 1
+            $tap_input setDoNotTouch 1
+            incr moves
+        }
+    }
+    if {!$moves} break
+}
+
+# leaf trim
+# a leaf whose registers are all clocked well ahead of the latest ones gets balance buffers in front of it, and the lowest latest arrival of the rounds so far is a ceiling that no leaf is pushed past
+set ceiling ""
+for {set round 0} {$round < $balance_rounds} {incr round} {
+    routed_estimate
+    set leaves [dict create]
+    set latest 0.0
+    foreach sink [clock_sinks] {
+        lassign $sink arrival leaf
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_leaf [$leaf getName]
+        }
+        dict lappend leaves $leaf $arrival
+    }
+    if {$ceiling eq "" || $latest < $ceiling} { set ceiling $latest }
+    set trimmed 0
+    dict for {leaf arrivals} $leaves {
+        if {[[$leaf getMaster] getName] ni $tree_buffers || [string match clock_host_leaf_* [$leaf getName]]} continue
+        set branching 0
+        foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in [concat $tree_buffers $balance_buffer]} { set branching 1 }
+        }
+        if {$branching} continue
+        set room [expr {int(($ceiling - [tcl::mathfunc::max {*}$arrivals]) / $balance_step)}]
+        set need [expr {int(ceil(($ceiling - $skew_target - [tcl::mathfunc::min {*}$arrivals]) / $balance_step))}]
+        if {min($room, $need) > 0} {
+            insert_delay [$leaf findITerm A] [expr {min($room, $need)}]
+            incr trimmed
+        }
+    }
+    puts [format "trim round %d: latest %.3f ns behind %s, ceiling %.3f ns, %d leaves trimmed" $round $latest $latest_leaf $ceiling $trimmed]
+    if {!$trimmed} break
 }
 detailed_placement
 estimate_parasitics -placement
@@ -301,7 +487,8 @@ estimate_parasitics -placement
 report_slack $report_dir/timing_cts.txt "func mode after the tree and repair, placement parasitics"
 set report [open $report_dir/cts.txt w]
 puts $report "trunk buffers [llength $trunk_buffers] ($trunk_buffer), decaps $decaps, tap at ([expr {$centre_x / $dbu}], [expr {$centre_y / $dbu}]) um"
-puts $report "balance buffers $balance_buffers ($balance_buffer), clock buffer twins $twins, scan_en delay cells $delays ($scan_enable_delay), tx_data delay cells $transmit_delays"
+puts $report "leaf buffers added $extra_leaves for registers on branch buffers, $host_leaves for host output registers and $sibling_leaves for distant registers, clock buffer twins $twins"
+puts $report "balance buffers $balance_buffers ($balance_buffer), scan_en delay cells $delays ($scan_enable_delay), tx_data delay cells $transmit_delays"
 puts $report "trunk length [expr {($west_leg + $south_leg) / $dbu}] um, west [expr {$west_leg / $dbu}] um, south [expr {$south_leg / $dbu}] um"
 close $report
 report_clock_skew -setup >> $report_dir/cts.txt

@@ -23,6 +23,14 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# scan enable kept whole
+# the placer's timing-driven repair would split this net of some 9,000 loads into a daisy chain of small buffers, so it waits for its own tree below
+foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    set core_side [[$iterm getInst] findITerm p2c]
+    if {$core_side ne "NULL"} { set enable_root [$core_side getNet] }
+}
+$enable_root setDoNotTouch 1
+
 # global placement
 global_placement -timing_driven -density $place_density
 
@@ -42,9 +50,117 @@ foreach entry $host_registers {
 }
 puts "host output registers moved to their pads: [llength $host_registers]"
 
+# host output register loads
+# the registers of hout_valid and hout_data[15:6] sit inside scan chains and feed their own hold logic, so every load but the pad moves behind a small buffer at the register to keep the long scan wire off the pad path
+set isolation_master [[ord::get_db] findMaster $host_isolation_buffer]
+set isolated 0
+foreach entry $host_registers {
+    lassign $entry register pad
+    set net [[$register findITerm Q] getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $pad ? $iterm : [continue]}}]
+    if {![llength $loads]} continue
+    set buffer [odb::dbInst_create $block $isolation_master host_isolation_$isolated]
+    set branch [odb::dbNet_create $block host_isolation_net_$isolated]
+    $net setDoNotTouch 0
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $net setDoNotTouch 1
+    $buffer setLocation {*}[$register getLocation]
+    $buffer setPlacementStatus PLACED
+    incr isolated
+}
+puts "host output registers with isolated loads: $isolated"
+
+# load trees
+# a geometric tree of fanout 8 at most, built by recursive bisection of the loads, so that every load sees the same few buffer stages
+proc bisect_loads {points limit} {
+    if {[llength $points] <= $limit} { return [list $points] }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $points]
+    set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+    set cut [expr {$groups / 2 * $limit}]
+    return [concat [bisect_loads [lrange $sorted 0 [expr {$cut - 1}]] $limit] [bisect_loads [lrange $sorted $cut end] $limit]]
+}
+
+proc buffer_tree {root masters prefix} {
+    global block core enable_fanout
+    set points {}
+    foreach iterm [$root getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend points [list $x $y $iterm]
+    }
+    set level 0
+    set tree_nets {}
+    while {[llength $points] > 1} {
+        set master [[ord::get_db] findMaster [lindex $masters [expr {min($level, [llength $masters] - 1)}]]]
+        set groups [expr {[llength $points] > $enable_fanout ? [bisect_loads $points $enable_fanout] : [list $points]}]
+        set next {}
+        foreach group $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach point $group {
+                incr sum_x [lindex $point 0]
+                incr sum_y [lindex $point 1]
+            }
+            set x [expr {min(max($sum_x / [llength $group] - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+            set y [expr {min(max($sum_y / [llength $group] - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+            set index [incr ::tree_buffer_count($prefix)]
+            set buffer [odb::dbInst_create $block $master ${prefix}_$index]
+            set net [odb::dbNet_create $block ${prefix}_net_$index]
+            foreach point $group {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            [$buffer findITerm X] connect $net
+            [$buffer findITerm A] connect $root
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend tree_nets [list $level $net]
+            lappend next [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}] [$buffer findITerm A]]
+        }
+        set points $next
+        incr level
+    }
+    return $tree_nets
+}
+
+# scan enable tree
+$enable_root setDoNotTouch 0
+set tree_nets [buffer_tree $enable_root $enable_tree_buffers scan_enable_tree]
+
+# the lower levels are kept from repair, so that no later repair rebuilds them or spreads hold delay over their thousands of loads
+# the upper levels stay free for the wire repair of their long nets, and the root net for the hold delay at the tree's input
+foreach entry $tree_nets {
+    lassign $entry net_level net
+    if {$net_level < $enable_tree_kept_levels} { $net setDoNotTouch 1 }
+}
+puts "scan enable tree: $::tree_buffer_count(scan_enable_tree) buffers in [expr {[lindex $tree_nets end 0] + 1}] levels"
+
 # electrical repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+
+# nets that repair leaves crowded
+# repair_design passes over nets that the timer holds constant, such as logic behind a tie cell, so a signal net still over the fanout limit gets a tree of its own
+set crowded 0
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || $driver eq "NULL"} continue
+    if {[[[$driver getInst] getMaster] getType] ne "CORE" || [string match *lgcp* [[[$driver getInst] getMaster] getName]]} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [[$iterm getMTerm] getName] : [continue]}}]
+    if {[llength $loads] <= $enable_fanout || "CLK" in $loads} continue
+    buffer_tree $net $fanout_tree_buffers fanout_tree
+    incr crowded
+}
+puts "crowded nets given a tree: $crowded"
 
 # legal placement
 detailed_placement

@@ -71,6 +71,11 @@ set place_density 0.60
 set track_x_pitch 0.48
 set track_y_pitch 0.42
 array set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set host_isolation_buffer sg13g2_buf_2
+set enable_fanout 8
+set enable_tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set enable_tree_kept_levels 2
+set fanout_tree_buffers {sg13g2_buf_2 sg13g2_buf_4}
 
 # clock tree
 set trunk_buffer sg13g2_buf_16
@@ -80,22 +85,27 @@ set tree_buffers {sg13g2_buf_4 sg13g2_buf_8}
 set tree_root_buffer sg13g2_buf_8
 set leaf_fanout 8
 set leaf_diameter 60
+set leaf_reach 120
 set tree_buffer_distance 400
-set skew_target 0.45
+set skew_target 0.35
 set balance_buffer sg13g2_buf_1
 set balance_step 0.12
-set balance_rounds 6
+set gate_rounds 2
+set gate_route_offset 0.2
+set balance_rounds 3
 set setup_margin 0.3
 set hold_margin 0.1
 set repair_margin 20
 set scan_enable_delay sg13g2_dlygate4sd3_1
-set transmit_delay_cells 2
+set transmit_delay_cells 3
 
 # routing and finishing
 set antenna_diode sg13g2_antennanp
 set antenna_rounds 3
 set decap_cell sg13g2_decap_8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set eco_setup_margin 0.15
+set eco_hold_margin 0.1
 
 # the PDK's SRAM views come first: the platform's copy of the 1024x64 Liberty gives max_capacitance in farads under a pF unit
 proc kit_view {name kind corner} {
