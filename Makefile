@@ -12,7 +12,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES PLANNED_CELL_AREA
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan scan pdn place cts route final gds signoff clock_report clock_report_bad check_floorplan scan_shift xcheck host_output_pin_timing ir_map ir_workload clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff clock_report clock_report_bad check_floorplan scan_shift xcheck host_output_pin_timing ir_map ir_workload clean FORCE
 all: place
 
 # a stamp file is rewritten only when the hash of what it covers changes, so stages follow content and not dates
@@ -76,9 +76,14 @@ route: $(BUILD)/route.odb
 $(BUILD)/route.odb: $(call stamps,flow/setup.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD)/cts.odb)
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
+# repair on the routed and extracted database, then incremental routing
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(call stamps,flow/setup.tcl flow/eco.tcl $(CONSTRAINTS) $(BUILD)/route.odb)
+	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
+
 # final.odb comes with final.def, which the GDS is streamed from
 final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(call stamps,flow/setup.tcl flow/finish.tcl constraints/func.sdc constraints/crossings.tcl $(BUILD)/route.odb)
+$(BUILD)/final.odb: $(call stamps,flow/setup.tcl flow/finish.tcl constraints/func.sdc constraints/crossings.tcl $(BUILD)/eco.odb)
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
 
 # stream, seal ring and fill

@@ -1,0 +1,149 @@
+source flow/setup.tcl
+load_stage route {slow fast}
+set_layer_settings
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source constraints/flow.tcl
+set_dont_use $dont_use_cells
+file mkdir $report_dir
+set block [ord::get_db_block]
+
+# extracted parasitics
+# extraction rewrites the router's patches in the database that it runs on, which the detailed router then refuses as diagonal wires, so the routed database is extracted in a session of its own
+set extract_script [open $build_dir/eco_extract.tcl w]
+puts $extract_script "read_db $build_dir/route.odb"
+puts $extract_script "define_process_corner -ext_model_index 0 X"
+puts $extract_script "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
+puts $extract_script "write_spef $build_dir/eco_routed.spef"
+close $extract_script
+exec openroad -no_init -no_splash -exit $build_dir/eco_extract.tcl >@ stdout 2>@ stderr
+read_spef $build_dir/eco_routed.spef
+report_slack $report_dir/timing_eco_before.txt "func mode on the routed database before the ECO, extracted parasitics"
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/timing_eco_before.txt
+
+# host output nets stay unbuffered
+foreach bterm [$block getBTerms] {
+    if {![string match hout_* [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set input [[$iterm getInst] findITerm c2p]
+        if {$input ne "NULL"} { [$input getNet] setDoNotTouch 1 }
+    }
+}
+
+# decap out of the way
+# the decap cells fill the row gaps, so they are taken out for the repair and put back afterwards wherever no new or moved cell has taken their place
+set decap_spots {}
+foreach inst [$block getInsts] {
+    if {![string match DECAP_* [$inst getName]]} continue
+    lappend decap_spots [list [$inst getName] [$inst getMaster] [$inst getOrient] {*}[$inst getLocation]]
+    odb::dbInst_destroy $inst
+}
+
+# routed state
+set placed_before [dict create]
+foreach inst [$block getInsts] {
+    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+# repair on extracted parasitics
+# pin swaps and buffer removal change nets of cells that keep their place, which the rerouting below would miss, so both are left out
+global_route -start_incremental
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+
+# new and resized cells into free sites
+# every cell that the repair left alone is locked, so the legalizer moves only the new and resized ones
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $now} {
+        lappend changed $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+puts "eco cells new or changed: [llength $changed]"
+
+# decap back in the gaps that are still free
+set taken {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set restored 0
+foreach spot $decap_spots {
+    lassign $spot name master orient x y
+    set x1 [expr {$x + [$master getWidth]}]
+    set y1 [expr {$y + [$master getHeight]}]
+    set free 1
+    foreach box $taken {
+        lassign $box bx0 by0 bx1 by1
+        if {$x < $bx1 && $x1 > $bx0 && $y < $by1 && $y1 > $by0} {
+            set free 0
+            break
+        }
+    }
+    if {!$free} continue
+    set decap [odb::dbInst_create $block $master $name]
+    $decap setOrient $orient
+    $decap setLocation $x $y
+    $decap setPlacementStatus PLACED
+    incr restored
+}
+puts "decap cells put back: $restored of [llength $decap_spots]"
+global_connect
+
+# wires of every net whose pins changed or whose cells moved are rerouted
+set moved [dict create]
+foreach inst $changed { dict set moved [$inst getName] 1 }
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+    if {!$dirty} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} {
+                set dirty 1
+                break
+            }
+        }
+    }
+    if {$dirty} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "nets rerouted: $rerouted"
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+# detailed route and antennas
+detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+for {set round 1} {[check_antennas -report_file $report_dir/eco_antennas_$round.rpt] && $round <= $antenna_rounds} {incr round} {
+    repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
+    detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+}
+save_stage eco
+
+# extracted timing after the ECO
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/eco_routed.spef
+read_spef $build_dir/eco_routed.spef
+report_slack $report_dir/timing_eco.txt "func mode after the ECO, extracted parasitics"
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/timing_eco.txt
