@@ -6,6 +6,15 @@ of the flow from a clean build folder on 8 threads: synthesis, floorplan, scan f
 grid, timing-driven placement with scan stitching, the clk trunk and tree, global and
 detailed routing with antenna repair, fillers, stream, seal ring and fill.
 
+The flow files of this run were never committed as they ran. The commits that recorded it
+(400015e and later) already hold changes made after it: decap insertion before detailed
+routing, clock buffer twins and transmitter delay cells in the clock-tree stage, repair
+margins of 0.3 ns (setup) and 0.1 ns (hold) where the run had 0.05 ns, a Metal4 wire model
+for clock nets, and Activ and GatPoly fill in 5 um tiles with Metal2 plates, laid before the
+kit's metal fill. The run itself had 10 x 8 um front-end tiles laid after the metal fill.
+A clean build of those commits stopped in the route stage (run full-2), so the figures
+below belong to the run and not to any commit.
+
 .. list-table::
    :header-rows: 1
 
