@@ -46,6 +46,15 @@ without the SRAMs. A dash means the stage was not reached.
      - 0
      - 0 (router)
      - 1.110
+   * - full-2
+     - 1fdc357
+     - whole ``make signoff`` from a clean checkout
+     - -0.516
+     - -1.06
+     - -0.095
+     - 0
+     - 0 (router); 2,433 deck markers
+     - 1.102
 
 Records:
 
@@ -53,3 +62,4 @@ Records:
 - ``sequencer-size.rst``: the window tables of the sequencer
 - ``screen-cycles.rst``: the workload's screen goal and the packer's cycle costs
 - ``full-1.rst``: the first pass from RTL to GDS and sign-off
+- ``full-2.rst``: the first whole sign-off run from a clean checkout
