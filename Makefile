@@ -87,7 +87,7 @@ $(BUILD)/final.odb: $(call stamps,flow/setup.tcl flow/finish.tcl constraints/fun
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
 
 # stream, seal ring and fill
-# flow/fill.py fills Activ, GatPoly and some Metal2 in tiles outside the cells, and the kit's filler script then fills the metals alone
+# flow/fill.py fills Activ and GatPoly outside the cells, the kit's filler script fills the metals, and flow/metal_fill.py adds Metal2 to Metal5 squares in windows under the local density minimum
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_DIR := $(PDK_ROOT)/ihp-sg13g2
 KIT_SCRIPTS := $(KIT_DIR)/libs.tech/klayout/tech/scripts
@@ -102,14 +102,15 @@ EMPTY_CELLS := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_e
 KIT_KLAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_DIR)/libs.tech/klayout klayout -n sg13g2 -zz
 
 gds: $(BUILD)/final.gds
-$(BUILD)/final.gds: $(call stamps,flow/gds.py flow/fill.py $(BUILD)/final.odb)
+$(BUILD)/final.gds: $(call stamps,flow/gds.py flow/fill.py flow/metal_fill.py $(BUILD)/final.odb)
 	$(call run_stage,stream,klayout -zz -r flow/gds.py -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd def_file=$(BUILD)/final.def -rd top_name=rocs_chip -rd out_file=$(BUILD)/stream.gds \
 	    -rd lef_files="$(STREAM_LEFS)" -rd gds_files="$(STREAM_GDS)" -rd allow_empty='$(EMPTY_CELLS)')
 	$(call run_stage,sealring,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(BUILD)/stream.gds -rd output=$(BUILD)/sealed.gds \
 	    $$(awk '/^DIEAREA/ {printf "-rd width=%s -rd height=%s", ($$7 - $$3) / 1000, ($$8 - $$4) / 1000}' $(BUILD)/final.def))
 	$(call run_stage,front_fill,klayout -zz -r flow/fill.py -rd input=$(BUILD)/sealed.gds -rd output=$(BUILD)/front_fill.gds -rd top_name=rocs_chip)
-	$(call run_stage,metal_fill,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(BUILD)/final.gds $(BUILD)/front_fill.gds)
+	$(call run_stage,metal_fill,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(BUILD)/kit_fill.gds $(BUILD)/front_fill.gds)
+	$(call run_stage,metal_topup,klayout -zz -r flow/metal_fill.py -rd input=$(BUILD)/kit_fill.gds -rd output=$(BUILD)/final.gds -rd top_name=rocs_chip)
 
 # insertion delay and skew of clk against the specification's limits
 clock_report: $(BUILD)/final.odb
