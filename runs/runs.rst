@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is one run that decided something. Timing is at the slow corner (1.08 V, 125 C)
-with 5% derate and 300 ps setup uncertainty, in mode ``func``; for full-1 it is sign-off's
-(setup and hold slack at any endpoint, ports included) and the flow's total negative slack. Area is standard-cell area
+with 5% derate and 300 ps setup uncertainty, in mode ``func``; from full-1 on, WNS and hold are sign-off's
+(slack at any endpoint, ports included), and TNS is the flow's for full-1 and full-2 and
+sign-off's for full-3. Area is standard-cell area
 without the SRAMs. A dash means the stage was not reached.
 
 .. list-table::
@@ -55,6 +56,15 @@ without the SRAMs. A dash means the stage was not reached.
      - 0
      - 0 (router); 2,433 deck markers
      - 1.102
+   * - full-3
+     - fa86e22, 1bee3cf
+     - whole ``make signoff`` with the ECO stage
+     - -0.252
+     - -4.04
+     - +0.044
+     - 0
+     - 0 (router); 1 deck marker
+     - 1.110
 
 Records:
 
@@ -63,3 +73,4 @@ Records:
 - ``screen-cycles.rst``: the workload's screen goal and the packer's cycle costs
 - ``full-1.rst``: the first pass from RTL to GDS and sign-off
 - ``full-2.rst``: the first whole sign-off run from a clean checkout
+- ``full-3.rst``: the whole sign-off run with the ECO stage and the new fill

@@ -16,66 +16,79 @@ packets and reports in [doc/interface.rst](doc/interface.rst), and the review of
 
 ## Status
 
-The chip is **not signed off**. It has been built from the RTL to a sealed and filled GDS
-(run full-1), and every sign-off check has run on it group by group, but not yet as one whole
-run; the drc check had not reached its verdict when these figures were recorded, so the DRC
-row counts the deck's own reports. The misses are listed in `signoff/pending` with their
-figures. The RTL is not frozen.
+The chip is **not signed off**. `make signoff` has run from a clean checkout to a sealed and
+filled GDS and through the whole sign-off command and the project's own checks (run full-3,
+[runs/full-3.rst](runs/full-3.rst)). Its verdict is SIGNOFF FAIL, and every miss is listed in
+`signoff/pending` with its figure.
 
-Figures of run full-1: RTL of commit 9567bfe, flow and sign-off configuration of the commit
-that added this README.
+The RTL is frozen at commit 92dba1e. A later RTL change needs a reason from a report, a
+review or a failing test, given in its commit.
 
-| Target | Specification | Measured |
+Figures of run full-3: the clone started at fa86e22 and, stopped once at the start of the
+ECO stage, finished at 1bee3cf. The stages before the ECO had the same inputs at both
+commits; the two commits differ in the pending list and the metal fill.
+
+| Target | Specification | Measured (run full-3) |
 |---|---|---|
-| core clock, slow corner, 5% OCV, 300 ps | setup slack 0 or better | register paths met; hout outputs -0.482 ns |
-| hold, every corner | 0 or better | -0.422 ns on 27 scan inputs, tx_data outputs -0.761 ns |
-| shift mode (25 MHz) | setup and hold met | -0.320 ns on 6 scan-enable pins |
-| insertion delay of clk from its pad | 3.5 ns | 3.031 ns latest pin (own script); sign-off clock_latency_ns 2.568 |
-| skew of clk | 0.6 ns | 0.779 ns |
-| static IR drop at power-virus power | 1.6% per rail | 0.871% (10.5 mV at 110.9 mW) |
+| core clock, slow corner, 5% OCV, 300 ps | setup slack 0 or better | -0.252 ns on 42 packer endpoints (slot to reply_first) |
+| hold, every corner and mode | 0 or better | met |
+| host and transmitter ports | budgets of the port table | met (hout setup, tx_data hold) |
+| shift mode (25 MHz) | setup and hold met | met |
+| insertion delay of clk from its pad | 3.5 ns | 2.849 ns (own script) |
+| skew of clk | 0.6 ns | 0.504 ns (own script) |
+| clock slew | 150 ps at the typical corner | met |
+| slew, capacitance, fanout | Liberty limits | 13 slew and 6 capacitance misses at the slow corner |
+| static IR drop at 1.25 times power-virus power | 2% per rail | 0.815% VDD, 0.674% VSS (sign-off: 0.652% and 0.539% at its power) |
 | screen of a dwell | 1,100 cycles | 1,087 cycles (bench `workload`, worst dwell) |
-| utilization | 53% at the start | 53% at floorplan, 57.3% routed |
-| cells | about 31,000 planned, 62,000 locked | 56,679 synthesized at three decoders |
+| utilization | 53% at the start | 55.4% after placement |
+| cells | about 31,000 planned, 62,000 locked | 56,927 synthesized at three decoders |
 | die | square, 92 pads | 2,672 um, core 1,956 um |
-| DRC | clean | fill rules (AFil, GFil) broken by the project's own Activ and GatPoly fill |
-| LVS | clean | 2,076 shorts (not yet traced) and 7,674 stray device shapes at the fill's pitch |
+| DRC | clean | one Metal5 minimum-area marker, on the open trunk net |
+| LVS | clean | one open: clock_trunk_1_net |
 
 ## Closed and open
 
-Closed on run full-1: lock, design, bench (nine runs), coverage, mutants (27 of 30 and 20 of
-20), gatesim (18 of 18), size, structure, equivalence of the final netlist with synthesis,
-exceptions, constrained, sdc, corners, parasitics, placement, macros, grid, antenna, power,
-IR drop, the goal of 1,100 screen cycles, the floorplan check, the scan flush through all
-eight chains, and the four-state reset check.
+Closed on run full-3: lock, design, bench (nine runs), coverage, mutants, gatesim (18 of
+18), size, structure, equivalence of the final netlist with synthesis, the comparison of the
+final netlist with the RTL, crossings, exceptions, constrained, sdc, corners, placement,
+macros, grid, antenna, power, IR drop, hold and port timing in every mode, clock slew, the
+goal of 1,100 screen cycles, and the project's own checks: the floorplan check, clock insertion
+delay and skew, the scan flush through all eight chains and the four-state reset check.
 
 Open, each in `signoff/pending`:
-- setup at the host outputs, hold at 27 scan inputs and at the transmitter outputs, setup of
-  the scan enable in shift mode;
-- slew, capacitance and fanout on a few dozen nets, and clock slew at 13 pins;
-- clock skew of 0.779 ns against 0.6 ns;
-- the comparison of the final netlist with the RTL (equivalence with synthesis passes);
-- one crossing structure: the transmitter reset delay's first stage feeds two flops;
-- DRC and LVS: the Activ and GatPoly fill breaks the fill rules and shows as stray devices,
-  and LVS reports 2,076 shorts, among them VDD with VSS at one cell;
+- setup at the slow corner: -0.252 ns on 42 endpoints of the packer;
+- the clock trunk net clock_trunk_1_net is open after the ECO stage's incremental routing,
+  which the routing, parasitics, LVS and DRC checks all report (one Metal5 minimum-area
+  marker on its stub is the only DRC marker);
+- slew and capacitance on 13 and 6 pins at the slow corner, and one SRAM input at the
+  typical corner;
 - the top routing layer, where the command counts the bond pads as signal wiring (a `tool:`
   row; the floorplan check stands in);
 - the host output has no forwarded clock (review case S1 in `doc/design_review.rst`): timed
-  against the clk pin, as a host with only a copy of clk sees it, hout misses by 2.997 ns;
-- no whole sign-off run has been recorded in `runs/signoff.csv`.
+  against the clk pin, as a host with only a copy of clk sees it, hout misses by 2.218 ns.
 
-Known weaknesses: three mutants survive because no port shows them (two registers whose reset
-never matters, and an extra write to a reply-buffer word that is never read). A second reply
-is found during an earlier one only when the earlier one's video lies below THRESHOLD, so the
-bench raises THRESHOLD in steps to keep every decoder busy.
+Known weaknesses:
+- Four mutants survive because no port shows them: three registers whose reset never matters
+  (pad_valid of the host input, seq_read_ready of the predictor, address_q of the BIST
+  engine) and a decoder's record write held off (record_write), whose record is overwritten
+  before it is read.
+- A second reply is found during an earlier one only when the earlier one's video lies below
+  THRESHOLD, so the bench raises THRESHOLD in steps to keep every decoder busy.
+- The workload's IR maps rest on register activity from the RTL bench, propagated by the
+  timer, and on the project's own grid analysis, which reads a larger drop per milliwatt
+  than sign-off's: 1.095% (VDD) at 1.25 times 55.5 mW of workload on run full-3, against
+  sign-off's 0.652% at 108.7 mW of power virus. Its figures are estimates.
+- The ECO stage's own extraction reads the packer's paths about 0.5 ns better than
+  sign-off's, which scales the slow corner's extraction by 1.12.
 
 ## Use
 
 Required tools: the `signoff` command (the project's sign-off), OpenROAD, Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with pytest,
-and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with the flow platform in
+read_slang, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 with pytest
+and numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with the flow platform in
 `$FLOW_HOME/platforms/ihp-sg13g2`.
 
-Test command (what CI runs, about 15 minutes on 8 threads):
+Test command (what CI runs, about 11 minutes on 8 threads):
 
     bash scripts/ci.sh
 
@@ -85,13 +98,18 @@ placed database, and ends with a count of passed and failed steps.
 
 | Command | Result |
 |---|---|
-| `make place` | synthesis, floorplan, scan flops, power grid, placement and scan stitching |
-| `make gds` | clock tree, routing, fill, seal ring and `build/rocs_chip/final.gds` |
-| `make signoff` | the whole chain to GDS, `signoff run signoff/rocs_chip.toml` and the project's own checks |
+| `make place` | synthesis, floorplan, scan flops, power grid, placement, scan stitching and the scan-enable tree |
+| `make gds` | clock tree, routing, the ECO stage, fill, seal ring and `build/rocs_chip/final.gds` |
+| `make signoff` | the whole chain to GDS, `signoff run signoff/rocs_chip.toml --record` and the project's own checks |
 | `make check_floorplan` | floorplan and scan targets on the placed design; the bad case must be refused |
 | `make clock_report` | insertion delay and skew of clk from its pad |
 | `make scan_shift` | a pattern through every scan chain of the final netlist; a cut chain must fail |
 | `make xcheck` | four-state simulation of the RTL: no control output unknown after reset |
 | `make host_output_pin_timing` | host outputs timed against the clk pin (review case S1); fails on this design |
+| `make ir_map` | static drop maps from sign-off's pin voltages at 1.25 times power-virus power |
+| `make ir_workload` | static drop maps of the sustained workload at 1.25 times its power (an estimate) |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 | `python3 model/screen_bound.py` | the in-beam bound for the screen goal |
+
+The drop maps of run full-3 are in [doc/](doc/): `ir_power_virus_VDD.png`,
+`ir_power_virus_VSS.png`, `ir_workload_VDD.png` and `ir_workload_VSS.png`.
