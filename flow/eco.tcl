@@ -138,6 +138,17 @@ for {set round 1} {[check_antennas -report_file $report_dir/eco_antennas_$round.
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 }
+
+# clock trunk afresh
+# the incremental detailed route also rips up the trunk nets and can leave their double-width wiring open (clock_trunk_1_net in run full-3), so every net with a non-default rule is routed again from scratch
+global_route -start_incremental
+foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    puts "trunk net rerouted: [$net getName]"
+}
+global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_trunk.rpt
+detailed_route -output_drc $report_dir/eco_trunk_drc.rpt -verbose 1
 save_stage eco
 
 # extracted timing after the ECO
