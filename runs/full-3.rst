@@ -139,6 +139,35 @@ After the run
 
 Two attempts at a second ECO round on this run's ECO database, reading sign-off's parasitics
 instead of the platform's extraction, stopped in detailed routing with DRT-0206
-(checkConnectivity), because the trunk net was already open in their input. They also showed
-that sign-off's parasitic files lose the gated clock nets, whose names hold the hierarchy
-divider (1,001 STA-1650 warnings), so hold cannot be judged on them.
+(checkConnectivity), most likely because the trunk net was already open in their input. They
+also showed that sign-off's parasitic files lose the gated clock nets, whose names hold the
+hierarchy divider (1,001 STA-1650 warnings), so hold cannot be judged on them.
+
+Run eco-4 then repeated the ECO stage on this run's routed database, with the trunk nets
+routed again from scratch at its end and a setup margin of 0.55 ns in place of 0.15 ns, and
+sign-off's timing, electrical, clocks, parasitics and routing groups ran on its finished
+database (no fill, no decks):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - full-3
+     - eco-4
+   * - routing opens and rules
+     - clock_trunk_1_net open, one Min_Area marker
+     - none
+   * - parasitics
+     - partial on clock_trunk_1_net
+     - passes
+   * - setup, func, slow
+     - -0.252 ns, 42 endpoints
+     - -0.284 ns, 46 endpoints
+   * - slew / capacitance, slow
+     - 13 / 6 pins
+     - 13 / 5 pins
+
+The larger margin repaired 59 endpoints on the platform's extraction and gained nothing at
+sign-off: the packer's path from slot through the window compare into reply_first is longer
+than sizing can recover, so it needs a change of structure. The trunk rerouting went into the
+ECO stage (commit after 93eb985); the margin stayed at 0.15 ns.
