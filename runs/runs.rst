@@ -65,6 +65,15 @@ without the SRAMs. A dash means the stage was not reached.
      - 0
      - 0 (router); 1 deck marker
      - 1.110
+   * - eco-4
+     - 050fe93 (ECO stage)
+     - ECO on full-3's routed database, sign-off timing and routing groups
+     - -0.284
+     - -5.43
+     - met
+     - 0
+     - 0 (router)
+     - -
 
 Records:
 
@@ -73,4 +82,4 @@ Records:
 - ``screen-cycles.rst``: the workload's screen goal and the packer's cycle costs
 - ``full-1.rst``: the first pass from RTL to GDS and sign-off
 - ``full-2.rst``: the first whole sign-off run from a clean checkout
-- ``full-3.rst``: the whole sign-off run with the ECO stage and the new fill
+- ``full-3.rst``: the whole sign-off run with the ECO stage and the new fill, and run eco-4

@@ -21,6 +21,11 @@ filled GDS and through the whole sign-off command and the project's own checks (
 [runs/full-3.rst](runs/full-3.rst)). Its verdict is SIGNOFF FAIL, and every miss is listed in
 `signoff/pending` with its figure.
 
+After run full-3 the ECO stage was changed to route the clock trunk again from scratch
+(050fe93). Run eco-4 tried it on full-3's routed database: sign-off's routing and parasitics
+checks then find the trunk whole, and setup stays at -0.284 ns. No whole run has been made
+with that change yet.
+
 The RTL is frozen at commit 92dba1e. A later RTL change needs a reason from a report, a
 review or a failing test, given in its commit.
 
