@@ -43,7 +43,8 @@ commits; the two commits differ in the pending list and the metal fill.
 | skew of clk | 0.6 ns | 0.504 ns (own script) |
 | clock slew | 150 ps at the typical corner | met |
 | slew, capacitance, fanout | Liberty limits | 13 slew and 6 capacitance misses at the slow corner |
-| static IR drop at 1.25 times power-virus power | 2% per rail | 0.815% VDD, 0.674% VSS (sign-off: 0.652% and 0.539% at its power) |
+| static IR drop at 1.25 times power-virus power | 2% per rail | 0.816% VDD, 0.674% VSS (sign-off: 0.652% and 0.539% at its 108.7 mW) |
+| static IR drop of the workload at 1.25 times its power | 2% per rail | 1.095% VDD, 0.838% VSS (own analysis, an estimate) |
 | screen of a dwell | 1,100 cycles | 1,087 cycles (bench `workload`, worst dwell) |
 | utilization | 53% at the start | 55.4% after placement |
 | cells | about 31,000 planned, 62,000 locked | 56,927 synthesized at three decoders |
