@@ -4,6 +4,7 @@
     "rtl/rocs_chip.sv",
     "rtl/rocs_clock_buffer.sv",
     "rtl/rocs_clock_gate.sv",
+    "rtl/rocs_clock_output.sv",
     "rtl/rocs_core.sv",
     "rtl/rocs_decoder.sv",
     "rtl/rocs_decoder_divider.sv",
@@ -14,12 +15,14 @@
     "rtl/rocs_hostif_parser.sv",
     "rtl/rocs_hostif_registers.sv",
     "rtl/rocs_mbist.sv",
+    "rtl/rocs_output_delay.sv",
     "rtl/rocs_packer.sv",
     "rtl/rocs_pad_in.sv",
     "rtl/rocs_pad_out.sv",
     "rtl/rocs_predictor.sv",
     "rtl/rocs_reset_delay.sv",
     "rtl/rocs_reset_sync.sv",
+    "rtl/rocs_scan_enable.sv",
     "rtl/rocs_sequencer.sv",
     "rtl/rocs_sequencer_windows.sv",
     "rtl/rocs_sfe.sv",

@@ -42,9 +42,14 @@ Ports
      - in
      - ``hin_clk``
      - host input words
-   * - ``hout_valid``, ``hout_data[15:0]``
+   * - ``hout_clk``
      - out
      - ``clk``
+     - forwarded core clock, 100 MHz, on which the host samples ``hout_valid`` and
+       ``hout_data``
+   * - ``hout_valid``, ``hout_data[15:0]``
+     - out
+     - ``hout_clk``
      - report words to the host
    * - ``tx_clk``
      - out
@@ -58,10 +63,11 @@ Ports
      - in
      - none
      - chip reset, active low, asserted asynchronously
-   * - ``test_mode``, ``scan_en``
+   * - ``test_mode``
      - in
      - none
-     - test controls, held at 0 in operation
+     - test mode, held at 0 in operation. While it is 1, ``hin_data[8]`` is the scan enable
+       and the functional pads carry the scan chains (specification, section Test).
    * - ``tck``, ``tms``, ``tdi``, ``trst_n``
      - in
      - ``tck``
@@ -91,7 +97,8 @@ access port and the BIST engine alone.
    * - Domain in reset
      - Behaviour
    * - core (``clk``)
-     - ``hout_valid`` is low, ``tx_data`` is 0. Configuration registers, counters, the
+     - ``hout_valid`` and ``hout_data`` are 0 while ``hout_clk`` keeps running (see Host
+       output timing), and ``tx_data`` is 0. Configuration registers, counters, the
        target-file port, the plans, the deferred list and every decoder return to their reset
        state. Memory contents are kept but no longer trusted by the logic. ``tx_clk`` keeps
        toggling for 16 core cycles after the reset begins, so the transmitter samples an idle
@@ -456,7 +463,7 @@ the sample count of sample k.
 
 Bit i uses samples k+160+20i to k+179+20i. With A and B the sums of the sum-channel samples
 in the first and second half, the bit is 1 when A > B, and its confidence flag is set when
-|A - B| is at least half the sum of the last preamble pulse. The reply is 112 bits long when
+``|A - B|`` is at least half the sum of the last preamble pulse. The reply is 112 bits long when
 bit 0 is 1, else 56. Each bit's angle is the amplitude-weighted mean of the ratio over its
 pulse half (the first half for a 1), truncated toward zero and saturated to 10 bits. The
 reply angle weights every pulse half the same way. The address is the CRC-24 of the bits
@@ -518,6 +525,55 @@ Order. Reports enter the queue in the order in which their assembly completes. R
 reports follow the order in which decoders finished (lowest decoder first when two finish on
 the same sample). A register report or a dwell report that becomes due in the same cycle as
 a reply report may come before or after it.
+
+Host output timing
+------------------
+
+``hout_clk`` is the core clock forwarded by the chip. It is neither gated nor divided, so it
+runs whenever ``clk`` runs, including reset, a BIST run and test mode. The host samples
+``hout_valid`` and ``hout_data`` on the rising edge of ``hout_clk`` at the pins. A word
+launched with one rising edge is captured on the next, so each half of a report word is
+valid for exactly one ``hout_clk`` period.
+
+The output registers are clocked from the same clock branch as ``hout_clk``, and every data
+bit passes a fixed delay before its pad, so at the pins ``hout_valid`` and ``hout_data``
+change shortly after the rising edge of ``hout_clk``. The host's budget is 5.0 ns setup and
+0 ns hold against ``hout_clk`` at the pins, at the slow and the fast corner, in func and
+bist. The valid window at the pins is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - Valid before the rising edge, required
+     - Valid before the rising edge, run full-4
+     - Held after the rising edge, required
+     - Held after the rising edge, run full-4
+   * - slow (1.08 V, 125 C)
+     - 5.0 ns
+     - to be filled from run full-4
+     - 0 ns
+     - to be filled from run full-4
+   * - fast (1.32 V, -40 C)
+     - 5.0 ns
+     - to be filled from run full-4
+     - 0 ns
+     - to be filled from run full-4
+
+A measured figure is the required one plus the worst output setup or hold slack of the 17
+outputs in func and bist at that corner. The slack already carries the clock uncertainty
+(0.3 ns for setup, 0.05 ns for hold), so the window at the pins is at least that wide.
+
+Reset. While the core domain is in reset, ``hout_valid`` and ``hout_data`` are 0 and the
+report queue is empty. The reset is asserted asynchronously, so the outputs fall at any point
+of a ``hout_clk`` period. A report that is being sent is cut off. The host may capture its
+last half word corrupt or not at all, and it must discard a report that ends before its
+length. After the domain leaves reset, ``hout_valid`` is low on the first rising edge of
+``hout_clk`` and stays low until the first half word of a new report, which is always the
+high half of its word 0. Between reports ``hout_data`` holds the last half word sent, and
+it is 0 from reset until the first word. A BIST run holds the core domain in reset, so the
+same holds before and after it.
 
 Where requests meet
 -------------------

@@ -55,7 +55,8 @@ Data flow
      - IEEE 1149.1 TAP and one March C- engine for the ten macros
 
 The core ``rocs_core`` holds the units, the memories and the reset synchronizers. The chip
-``rocs_chip`` adds the pad ring and the two scan-out multiplexers on ``tx_data[1:0]``.
+``rocs_chip`` adds the pad ring, the forwarding buffer of ``hout_clk``, the delay cells of the
+host output, the scan-enable gate and the two scan-out multiplexers on ``tx_data[1:0]``.
 ``NUM_DECODERS`` (3 to 5) sets the number of decoders and reply buffers, and so the number
 of overlapping replies that can be resolved. It is 3. The first synthesis of the full RTL
 counted 60,900 cells at four decoders against a plan of about 31,000, and three decoders
@@ -138,6 +139,12 @@ Clocks, resets and modes
      - 50 ns
      - not created
      - none inside, it times ``tx_data`` at the board
+   * - ``hout_clk``
+     - ``clk`` forwarded from the leaf of the host output registers through a clock-output
+       buffer and its own output pad
+     - 10 ns
+     - 40 ns
+     - none inside, it times ``hout_valid`` and ``hout_data`` at the host
 
 ``adc_clk``, ``hin_clk`` and ``tck`` are asynchronous to ``clk`` and to each other. The
 ADC clock may differ from one fifth of the core clock by 200 ppm either way, and a two-stage
@@ -149,6 +156,13 @@ pulses and 16.25 us P6 pulse are whole multiples of 50 ns. The divider is a regi
 reset of its own, ``tx_rst_n``, which follows the chip reset 16 core cycles late, so the
 transmitter always samples an idle ``tx_data`` before ``tx_clk`` stops. ``tx_data`` changes
 only on the core clock edge where ``tx_clk`` falls.
+
+``hout_clk`` is the core clock after its input pad, passed through one kept buffer
+(``u_hout_clock_output``) and a 16 mA output pad on the second east site. The flow connects the
+buffer's input to the clock leaf that drives the host output registers, so the forwarded
+clock and the data leave from the same branch and the insertion delay of ``clk`` cancels at
+the host. Nothing gates or divides it, so it runs whenever ``clk`` runs, including reset, a
+BIST run and test mode.
 
 ``rst_n`` is synchronized into ``clk``, ``adc_clk`` and ``hin_clk`` by reset synchronizer
 wrappers and released in each domain by its own clock. ``trst_n`` resets the TAP, and the
@@ -163,7 +177,7 @@ synchronizer flops resets nothing.
 
    * - Mode
      - ``test_mode``
-     - ``scan_en``
+     - scan enable
      - Clocks and constants
    * - func
      - 0
@@ -171,14 +185,20 @@ synchronizer flops resets nothing.
      - every clock at its functional period
    * - shift
      - 1
-     - 1
+     - 1 (``hin_data[8]`` high)
      - every clock at 25 MHz from its own pad, ``tx_clk`` not created, transmitter outputs
-       timed against ``clk``
+       timed against ``clk``, host outputs against ``hout_clk``
    * - bist
      - 0
      - 0
      - func with the BIST enable held at 1 by case analysis on the output of the register
        ``bist_enable_q`` in ``u_core.u_mbist``
+
+The scan enable has no pad of its own. It is the AND of ``test_mode`` and ``hin_data[8]``,
+formed by one kept cell (``u_scan_enable``) whose output the flow connects to the scan-enable
+pin of every scan flop. It follows ``hin_data[8]`` while ``test_mode`` is 1 and is 0 while
+``test_mode`` is 0, so host traffic on ``hin_data[8]`` never reaches it in operation. A scan
+capture is ``test_mode`` at 1 with ``hin_data[8]`` low.
 
 Crossings
 ---------
@@ -295,24 +315,34 @@ Pad ring
    :widths: 12 58 30
 
    * - Side
-     - Signal pads, in order from the corner named
+     - Pads, in order from the corner named
      - Supply pads
    * - east, from the northeast corner
-     - ``clk``, ``hout_valid``, ``hout_data[15:0]``
-     - 1 VDD, 1 VSS (middle), 2 IOVdd, 1 IOVss, south of the last ``hout`` bit
+     - ``clk``, ``hout_clk``, ``hout_valid``, ``hout_data[15]`` to ``hout_data[0]``, VDD,
+       VSS, IOVss, IOVdd
+     - 1 VDD, 1 VSS, 1 IOVdd, 1 IOVss
    * - north, from the northwest corner
-     - ``hin_valid``, ``hin_data[15:0]`` with ``hin_clk`` in the middle
-     - 1 VDD, 1 VSS (middle), 1 IOVdd, 2 IOVss
+     - IOVss, IOVdd, ``hin_valid``, ``hin_data[15]`` to ``hin_data[9]``, VDD, ``hin_clk``,
+       VSS, ``hin_data[8]`` to ``hin_data[0]``, IOVss
+     - 1 VDD, 1 VSS, 1 IOVdd, 2 IOVss
    * - west, from the northwest corner
-     - ``adc_ratio[9:0]``, ``adc_clk``, ``adc_sum[9:0]``
-     - 1 VDD, 1 VSS (beside ``adc_clk``)
+     - ``adc_ratio[9]`` to ``adc_ratio[0]``, VDD, ``adc_clk``, VSS, ``adc_sum[9]`` to
+       ``adc_sum[0]``
+     - 1 VDD, 1 VSS
    * - south, from the southwest corner
-     - ``tx_clk``, ``tx_data[3:0]``, ``rst_n``, ``test_mode``, ``scan_en``, ``tck``,
-       ``tms``, ``tdi``, ``tdo``, ``trst_n``
-     - 2 VDD, 2 VSS (one pair at a third and one at two thirds of the side), 3 IOVdd,
-       3 IOVss
+     - IOVss, IOVdd, ``tx_clk``, ``tx_data[3]`` to ``tx_data[0]``, VDD, VSS, IOVdd,
+       ``rst_n``, ``test_mode``, IOVdd, IOVss, VDD, VSS, ``tck``, ``tms``, ``tdi``,
+       ``tdo``, ``trst_n``, IOVdd, IOVss
+     - 2 VDD, 2 VSS, 4 IOVdd, 3 IOVss
 
-The ten core supply pads keep the positions inherited from the previous board. Inputs are
+Each side holds 23 pads, 70 signal and 22 supply pads in all. The ten core supply pads keep
+the positions inherited from the previous board, and the east VDD and VSS pads sit on the
+20th and 21st sites from the northeast corner. ``hout_clk`` takes the second east site, and
+the IOVdd pad that used to sit north of the east core pair is placed in the south site of
+the former scan-enable pad, whose function ``hin_data[8]`` now carries. The IO supply rails
+run round the whole ring, so the one IOVdd pad on the east side is backed by the other five.
+Supply pad instances are named by rail and side (``u_pad_vdd_east``,
+``u_pad_iovdd_south_2``), numbered in ring order where a side has more than one. Inputs are
 ``sg13g2_IOPadIn`` and outputs ``sg13g2_IOPadOut16mA``. On the board, inputs are driven by
 the equivalent of ``sg13g2_buf_4`` and outputs see 5 pF.
 
@@ -335,12 +365,11 @@ and hold uncertainty 50 ps on every clock.
      - 10 - 4.5 - 0.3 leaves 5.2 ns for the input pad and the capture register, which sit
        beside the north pads on a short ``hin_clk`` tree
    * - host output
-     - 5.0 ns output delay from the mean clock arrival
-     - 10 - 0.3 - 5.0 = 4.7 ns for clock-to-output (0.36 ns) and the 16 mA pad into 5 pF
-       (3.43 ns at the slow corner), about 0.7 ns of slack after the 5% derate. The output
-       registers sit at their pads with nothing after them and within 0.3 ns of the mean
-       clock arrival. A pin-timed budget cannot hold, because the tree from a corner pad to
-       the far west core adds up to 3.5 ns.
+     - 5.0 ns output delay and 0 ns hold against the ``hout_clk`` pin, at both corners in
+       func and bist
+     - a word launched with one rising edge of ``hout_clk`` must change at the pins between
+       0.05 ns and 10 - 5.0 - 0.3 = 4.7 ns after that edge, and the host captures it on the
+       next rising edge (derivation below)
    * - ADC input
      - 20 ns input delay against the ``adc_clk`` pin
      - 50 - 20 - 0.3 leaves 29.7 ns, so the capture registers may sit anywhere in the west
@@ -357,6 +386,20 @@ and hold uncertainty 50 ps on every clock.
      - 10 ns
      - 17-bit additions, 32 interval comparisons, a 16-way OR and the commit select, about
        6 ns at the slow corner before wires
+
+The host output registers sit beside the east pads on leaves of the same branch as the
+``hout_clk`` buffer, and ``hout_valid`` and ``hout_data`` leave through the same pad type as
+the clock. Without added delay a falling data bit would reach its pin about 0.25 ns (slow)
+and 0.34 ns (fast) before the rising edge of ``hout_clk`` (3.57 against 3.82 ns and 1.29
+against 1.63 ns, counted from the common clock leaf), which fails hold at the host by 0.3 to
+0.4 ns before leaf skew. Each of the 17 bits therefore passes three ``sg13g2_dlygate4sd3_1``
+cells in series (``rocs_output_delay``) between its register and its pad. They add about 0.8
+ns at the fast corner, against the at least 0.4 ns plus leaf skew that hold needs, and about
+2.1 ns at the slow corner, against the at most 3.7 ns that setup allows after the 5% derate
+and leaf skew. The cells follow the last flop of chains 0 to 5 but hold no logic, so those
+registers still end their chains. The host output is checked by output setup and hold at
+both corners in func and bist. The data valid window that results at the pins is given in
+the interface specification, section Host output timing.
 
 Clock tree
 ----------
@@ -414,6 +457,8 @@ the strips are joined in a snake, as in "Scan Chain Reorder" (S.-J. Wang, Nation
 Chung-Hsing University), section "Cluster-based scan chain reorder", which also gives the
 strip height that minimizes the chain's wire length. Chains never mix clock
 domains, the TAP is not scanned and no chain ends on the first stage of a synchronizer.
+The scan enable is ``hin_data[8]`` while ``test_mode`` is 1 (see Clocks, resets and modes),
+and it serves the chains of all three functional domains.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +471,8 @@ domains, the TAP is not scanned and no chain ends on the first stage of a synchr
    * - 0 to 5
      - ``clk``
      - ``hin_data[0]`` to ``hin_data[5]``
-     - ``hout_data[0]`` to ``hout_data[5]``, whose output registers end the chains
+     - ``hout_data[0]`` to ``hout_data[5]``, read with ``hout_clk``. Their output registers
+       end the chains, and only the delay cells follow them.
    * - 6
      - ``adc_clk``
      - ``adc_sum[0]``

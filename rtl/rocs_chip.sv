@@ -6,13 +6,13 @@ module rocs_chip (
     input  wire        hin_clk,
     input  wire        hin_valid,
     input  wire [15:0] hin_data,
+    output wire        hout_clk,
     output wire        hout_valid,
     output wire [15:0] hout_data,
     output wire        tx_clk,
     output wire [3:0]  tx_data,
     input  wire        rst_n,
     input  wire        test_mode,
-    input  wire        scan_en,
     input  wire        tck,
     input  wire        tms,
     input  wire        tdi,
@@ -27,6 +27,9 @@ module rocs_chip (
     wire        hin_clk_in;
     wire        hin_valid_in;
     wire [15:0] hin_data_in;
+    wire        hout_clk_out;
+    wire        core_hout_valid;
+    wire [15:0] core_hout_data;
     wire        hout_valid_out;
     wire [15:0] hout_data_out;
     wire        tx_clk_out;
@@ -34,7 +37,7 @@ module rocs_chip (
     wire [3:0]  tx_data_out;
     wire        rst_n_in;
     wire        test_mode_in;
-    wire        scan_en_in;
+    wire        scan_en;
     wire        tck_in;
     wire        tms_in;
     wire        tdi_in;
@@ -45,6 +48,7 @@ module rocs_chip (
 
     // east side, from the northeast corner
     rocs_pad_in  u_pad_clk (.pad(clk), .core(clk_in));
+    rocs_pad_out u_pad_hout_clk (.core(hout_clk_out), .pad(hout_clk));
     rocs_pad_out u_pad_hout_valid (.core(hout_valid_out), .pad(hout_valid));
     rocs_pad_out u_pad_hout_data_15 (.core(hout_data_out[15]), .pad(hout_data[15]));
     rocs_pad_out u_pad_hout_data_14 (.core(hout_data_out[14]), .pad(hout_data[14]));
@@ -62,11 +66,10 @@ module rocs_chip (
     rocs_pad_out u_pad_hout_data_2 (.core(hout_data_out[2]), .pad(hout_data[2]));
     rocs_pad_out u_pad_hout_data_1 (.core(hout_data_out[1]), .pad(hout_data[1]));
     rocs_pad_out u_pad_hout_data_0 (.core(hout_data_out[0]), .pad(hout_data[0]));
-    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_east_0 ();
     (* keep *) sg13g2_IOPadVdd u_pad_vdd_east ();
     (* keep *) sg13g2_IOPadVss u_pad_vss_east ();
     (* keep *) sg13g2_IOPadIOVss u_pad_iovss_east ();
-    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_east_1 ();
+    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_east ();
 
     // north side, from the northwest corner
     (* keep *) sg13g2_IOPadIOVss u_pad_iovss_north_0 ();
@@ -131,7 +134,7 @@ module rocs_chip (
     (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south_1 ();
     rocs_pad_in  u_pad_rst_n (.pad(rst_n), .core(rst_n_in));
     rocs_pad_in  u_pad_test_mode (.pad(test_mode), .core(test_mode_in));
-    rocs_pad_in  u_pad_scan_en (.pad(scan_en), .core(scan_en_in));
+    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south_2 ();
     (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south_1 ();
     (* keep *) sg13g2_IOPadVdd u_pad_vdd_south_1 ();
     (* keep *) sg13g2_IOPadVss u_pad_vss_south_1 ();
@@ -140,8 +143,40 @@ module rocs_chip (
     rocs_pad_in  u_pad_tdi (.pad(tdi), .core(tdi_in));
     rocs_pad_out u_pad_tdo (.core(tdo_out), .pad(tdo));
     rocs_pad_in  u_pad_trst_n (.pad(trst_n), .core(trst_n_in));
-    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south_2 ();
+    (* keep *) sg13g2_IOPadIOVdd u_pad_iovdd_south_3 ();
     (* keep *) sg13g2_IOPadIOVss u_pad_iovss_south_2 ();
+
+    // forwarded host output clock
+    rocs_clock_output u_hout_clock_output (
+        .clk_in(clk_in),
+        .clk_out(hout_clk_out)
+    );
+
+    // host output delay
+    rocs_output_delay u_hout_delay_valid (.data_in(core_hout_valid), .data_out(hout_valid_out));
+    rocs_output_delay u_hout_delay_data_15 (.data_in(core_hout_data[15]), .data_out(hout_data_out[15]));
+    rocs_output_delay u_hout_delay_data_14 (.data_in(core_hout_data[14]), .data_out(hout_data_out[14]));
+    rocs_output_delay u_hout_delay_data_13 (.data_in(core_hout_data[13]), .data_out(hout_data_out[13]));
+    rocs_output_delay u_hout_delay_data_12 (.data_in(core_hout_data[12]), .data_out(hout_data_out[12]));
+    rocs_output_delay u_hout_delay_data_11 (.data_in(core_hout_data[11]), .data_out(hout_data_out[11]));
+    rocs_output_delay u_hout_delay_data_10 (.data_in(core_hout_data[10]), .data_out(hout_data_out[10]));
+    rocs_output_delay u_hout_delay_data_9 (.data_in(core_hout_data[9]), .data_out(hout_data_out[9]));
+    rocs_output_delay u_hout_delay_data_8 (.data_in(core_hout_data[8]), .data_out(hout_data_out[8]));
+    rocs_output_delay u_hout_delay_data_7 (.data_in(core_hout_data[7]), .data_out(hout_data_out[7]));
+    rocs_output_delay u_hout_delay_data_6 (.data_in(core_hout_data[6]), .data_out(hout_data_out[6]));
+    rocs_output_delay u_hout_delay_data_5 (.data_in(core_hout_data[5]), .data_out(hout_data_out[5]));
+    rocs_output_delay u_hout_delay_data_4 (.data_in(core_hout_data[4]), .data_out(hout_data_out[4]));
+    rocs_output_delay u_hout_delay_data_3 (.data_in(core_hout_data[3]), .data_out(hout_data_out[3]));
+    rocs_output_delay u_hout_delay_data_2 (.data_in(core_hout_data[2]), .data_out(hout_data_out[2]));
+    rocs_output_delay u_hout_delay_data_1 (.data_in(core_hout_data[1]), .data_out(hout_data_out[1]));
+    rocs_output_delay u_hout_delay_data_0 (.data_in(core_hout_data[0]), .data_out(hout_data_out[0]));
+
+    // scan enable from hin_data[8] in test mode
+    rocs_scan_enable u_scan_enable (
+        .test_mode(test_mode_in),
+        .scan_data(hin_data_in[8]),
+        .scan_en(scan_en)
+    );
 
     // scan out of the adc_clk and hin_clk chains
     rocs_test_mux u_scan_out_adc_mux (
@@ -170,13 +205,12 @@ module rocs_chip (
         .tms(tms_in),
         .tdi(tdi_in),
         .test_mode(test_mode_in),
-        .scan_en(scan_en_in),
         .adc_sum(adc_sum_in),
         .adc_ratio(adc_ratio_in),
         .hin_valid(hin_valid_in),
         .hin_data(hin_data_in),
-        .hout_valid(hout_valid_out),
-        .hout_data(hout_data_out),
+        .hout_valid(core_hout_valid),
+        .hout_data(core_hout_data),
         .tx_clk(tx_clk_out),
         .tx_data(core_tx_data),
         .tdo(tdo_out),

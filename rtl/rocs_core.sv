@@ -10,7 +10,6 @@ module rocs_core #(
     input  logic        tms,
     input  logic        tdi,
     input  logic        test_mode,
-    input  logic        scan_en,
     input  logic [9:0]  adc_sum,
     input  logic [9:0]  adc_ratio,
     input  logic        hin_valid,
