@@ -12,7 +12,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES PLANNED_CELL_AREA
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff clock_report clock_report_bad check_floorplan scan_shift xcheck host_output_pin_timing ir_map ir_workload clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff clock_report clock_report_bad check_floorplan scan_shift xcheck ir_map ir_workload clean FORCE
 all: place
 
 # a stamp file is rewritten only when the hash of what it covers changes, so stages follow content and not dates
@@ -131,11 +131,6 @@ scan_shift: $(BUILD)/final.odb
 	python3 scripts/scan_shift.py --design $(BUILD)/final.odb --chains $(BUILD)/reports/scan_chains.txt --order $(BUILD)/reports/scan_order.txt
 	python3 scripts/scan_shift.py --design $(BUILD)/final.odb --chains $(BUILD)/reports/scan_chains.txt --order $(BUILD)/reports/scan_order.txt --cut tests/cases/scan_bad/cut.txt
 
-# host outputs against the clk pin, as a host sampling with its copy of clk sees them
-host_output_pin_timing: $(BUILD)/final.odb
-	$(MAKE) --no-print-directory clock_report || true
-	$(OPENROAD) scripts/host_output_pin_timing.tcl
-
 # four-state simulation: no control output unknown after reset, and the RTL copy without a reset must fail
 xcheck:
 	python3 scripts/xcheck.py
@@ -151,7 +146,6 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory check_floorplan || failed=1; \
 	$(MAKE) --no-print-directory scan_shift || failed=1; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \
-	$(MAKE) --no-print-directory host_output_pin_timing || failed=1; \
 	$(MAKE) --no-print-directory ir_map || failed=1; \
 	$(MAKE) --no-print-directory ir_workload || failed=1; \
 	exit $$failed

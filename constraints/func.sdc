@@ -17,8 +17,12 @@ create_clock -name tck -period 40.0 [get_ports tck]
 create_generated_clock -name tx_clk -source [get_ports clk] -edges {1 5 11} [get_pins u_core/u_tx_clock_buffer/u_cell/X]
 create_generated_clock -name tx_clk_out -source [get_pins u_core/u_tx_clock_buffer/u_cell/X] -master_clock tx_clk -combinational [get_ports tx_clk]
 
-# the forwarded clock is propagated from the start because its path through the divider register and the pad is real logic
-set_propagated_clock [get_clocks {tx_clk tx_clk_out}]
+# forwarded host output clock
+# clk leaves through a buffer on the leaf of the host output registers and its own pad, and the host samples hout with it
+create_generated_clock -name hout_clk -source [get_ports clk] -combinational [get_ports hout_clk]
+
+# the forwarded clocks are propagated from the start because their paths through the divider register, the buffers and the pads are real logic
+set_propagated_clock [get_clocks {tx_clk tx_clk_out hout_clk}]
 
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -32,25 +36,21 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # functional mode
-# test_mode and scan_en are tied low on the board outside test
+# test_mode is tied low on the board outside test, which holds the scan enable low too
 set_case_analysis 0 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
 # board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 5.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
-source /opt/signoff/sdc.tcl
-
 # host link input
 set_input_delay -clock hin_clk -max 4.5 [get_ports {hin_valid hin_data[*]}]
 set_input_delay -clock hin_clk -min 0.0 [get_ports {hin_valid hin_data[*]}]
 
-# host link output, budgeted from the mean clock arrival at its registers
-set host_outputs [get_ports {hout_valid hout_data[*]}]
-set_output_delay {*}[at_mean_arrival clk] -max 5.0 $host_outputs
-set_output_delay {*}[at_mean_arrival clk] -min 0.0 $host_outputs
+# host link output, at the pins against the forwarded clock
+set_output_delay -clock hout_clk -max 5.0 [get_ports {hout_valid hout_data[*]}]
+set_output_delay -clock hout_clk -min 0.0 [get_ports {hout_valid hout_data[*]}]
 
 # ADC port
 set_input_delay -clock adc_clk -max 20.0 [get_ports {adc_sum[*] adc_ratio[*]}]

@@ -6,6 +6,10 @@ create_clock -name hin_clk -period 40.0 [get_ports hin_clk]
 create_clock -name adc_clk -period 40.0 [get_ports adc_clk]
 create_clock -name tck -period 40.0 [get_ports tck]
 
+# forwarded host output clock, which also carries the scan outputs of the core chains
+create_generated_clock -name hout_clk -source [get_ports clk] -combinational [get_ports hout_clk]
+set_propagated_clock [get_clocks hout_clk]
+
 set_clock_uncertainty -setup 0.3 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
@@ -18,7 +22,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test mode
-# test_mode is held high for the whole scan test, and scan_en stays free so that shift and capture are both timed
+# test_mode is held high for the whole scan test, and hin_data[8], the scan enable in test mode, stays free so that shift and capture are both timed
 set_case_analysis 1 [get_ports test_mode]
 
 # board
@@ -33,8 +37,8 @@ set_input_delay -clock clk -max 10.0 -add_delay [get_ports {hin_data[0] hin_data
 set_input_delay -clock clk -min 0.0 -add_delay [get_ports {hin_data[0] hin_data[1] hin_data[2] hin_data[3] hin_data[4] hin_data[5]}]
 
 # host link output and scan outputs of the core chains
-set_output_delay -clock clk -max 10.0 [get_ports {hout_valid hout_data[*]}]
-set_output_delay -clock clk -min 0.0 [get_ports {hout_valid hout_data[*]}]
+set_output_delay -clock hout_clk -max 10.0 [get_ports {hout_valid hout_data[*]}]
+set_output_delay -clock hout_clk -min 0.0 [get_ports {hout_valid hout_data[*]}]
 
 # ADC port and scan input of the ADC chain
 set_input_delay -clock adc_clk -max 10.0 [get_ports {adc_sum[*] adc_ratio[*]}]
@@ -44,10 +48,10 @@ set_input_delay -clock adc_clk -min 0.0 [get_ports {adc_sum[*] adc_ratio[*]}]
 set_output_delay -clock clk -max 10.0 [get_ports {tx_clk tx_data[*]}]
 set_output_delay -clock clk -min 0.0 [get_ports {tx_clk tx_data[*]}]
 
-# scan enable, common to the chains of all three functional domains
-foreach clock {clk adc_clk hin_clk} {
-    set_input_delay -clock $clock -max 10.0 -add_delay [get_ports scan_en]
-    set_input_delay -clock $clock -min 0.0 -add_delay [get_ports scan_en]
+# scan enable on hin_data[8], common to the chains of all three functional domains
+foreach clock {clk adc_clk} {
+    set_input_delay -clock $clock -max 10.0 -add_delay [get_ports {hin_data[8]}]
+    set_input_delay -clock $clock -min 0.0 -add_delay [get_ports {hin_data[8]}]
 }
 
 # test access port

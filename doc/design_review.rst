@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work began. Each ro
 case that fails, worked through step by step, with its severity, the fix taken into the
 specification and the test or run that covers it. Rows R1 to R13 come from the first
 review of the plan. Rows S1 to S4 come from a second reading of the plan and were checked
-against the design as built.
+against the design as built. Rows CR-1 to CR-5 review the change to the host output and the
+outline after the first full pass, and rows P1 onwards the restructured packer loop.
 
 First review
 ------------
@@ -98,10 +99,13 @@ First review
        about 2.5 ns of insertion delay, and 0.15 + 2.5 + 0.36 + 0.42 (scan mux) + 3.43 (pad
        into 5 pF) misses 4.7 ns by about 2.4 ns.
      - serious
-     - The budget counts from the mean clock arrival at the registers. The output registers
-       sit at their pads with nothing after them, chains 0 to 5 end on them, and the other
-       two chains leave through the transmitter pads. See also S1.
-     - sign-off timing, port budgets and port-register skew in mode ``func``
+     - First fixed by counting the budget from the mean clock arrival at the registers,
+       which hid the insertion delay from a host with only a board copy of ``clk`` (S1).
+       Replaced by the forwarded ``hout_clk`` with the budget at the pins (CR-1). The output
+       registers sit at their pads, chains 0 to 5 end on them, and the other two chains leave
+       through the transmitter pads.
+     - sign-off port budgets at the pins and output hold at both corners in ``func`` and
+       ``bist``
    * - R11
      - The target-file channel of 784 by 220 um leaves 125,500 um2 inside the halos against
        about 130,000 um2 of predictor, packer and read registers before the clock tree and
@@ -142,12 +146,13 @@ Second review
        3.5 + 0.36 + 3.43 = 7.29 ns, and the host's 5.0 ns makes 12.29 ns in a 10 ns period.
        The check from the mean clock arrival reports about 0.7 ns of slack all the same.
      - serious
-     - Open. A forwarded ``hout_clk`` needs a pad that the fixed pad ring does not have, so
-       the fix changes the port list and the pad plan and is held for an architecture
-       change with its own review. Until then the host must sample ``hout`` with a clock
-       that follows the chip's insertion delay.
-     - ``scripts/host_output_pin_timing.tcl``: -2.997 ns against the clk pin at the slow
-       corner on run full-1, listed as open in the README
+     - A forwarded ``hout_clk`` on the east side, second pad from the northeast corner,
+       with the host output budget timed at the pins against it. The change to the port
+       list and the pad plan had its own review (rows CR-1 to CR-5).
+     - ``scripts/host_output_pin_timing.tcl`` read -2.997 ns against the clk pin on run
+       full-1 and -2.218 ns on run full-3 and is retired with the change. Sign-off port
+       budgets of ``hout_valid`` and ``hout_data`` against ``hout_clk`` in ``func`` and
+       ``bist`` at both corners
    * - S2
      - The slot offset advanced only on a commit. Seven targets 50 us apart commit at 0 to
        120 us, their replies start at 142.75 us, and the next transmission (140 to
@@ -221,3 +226,65 @@ Changes after the plan
      - The interface specification states each cost and the bound of 14 in-beam targets at
        random ranges for 1,100 cycles.
      - bench run ``workload`` (``FIGURE screen_cycles``), ``model/screen_bound.py``
+
+Change after the first full pass
+--------------------------------
+
+The host output gained its forwarded clock ``hout_clk``, the scan enable moved onto
+``hin_data[8]`` under ``test_mode``, the east IO supply pad north of the core pair moved into
+the south site that ``scan_en`` had, and the outline was fixed. The change was read against
+the requirements, the plan and the locked limits before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CR-1
+     - ``hout_clk`` and the data leave one clock branch through the same 16 mA pad. A falling
+       data bit reaches its pin at about 3.57 ns and the rising clock at 3.82 ns at the slow
+       corner (1.29 against 1.63 ns fast), so hold at the host misses by 0.3 to 0.4 ns before
+       leaf skew. Sampling on the falling edge instead misses setup by about 1 ns.
+     - serious
+     - Each of the 17 host output bits passes three ``sg13g2_dlygate4sd3_1`` cells
+       (``rocs_output_delay``) between its register and its pad, about 0.8 ns at the fast
+       corner against at least 0.4 ns plus leaf skew, and about 2.1 ns at the slow corner
+       against at most 3.7 ns. The registers and the forwarding buffer hang on the leaves of
+       one clock branch of their own. The host samples on the rising edge of ``hout_clk``.
+     - sign-off output setup and hold of ``hout_valid`` and ``hout_data`` against
+       ``hout_clk`` at both corners in ``func`` and ``bist``; the bench's receiver clocked by
+       ``hout_clk``
+   * - CR-2
+     - The requirements give the host output no forwarded clock, so a host without
+       ``hout_clk`` misses by about 1.8 ns against its board clock.
+     - not taken
+     - Row S1 proposed the forwarded clock as the fix for that very miss. The 5.0 ns budget
+       stays and now includes the insertion delay that the mean-arrival budget left out, so
+       nothing is eased. The interface specification states the pin, the sampling edge and
+       the valid window.
+     - interface specification, Host output timing; pinout
+   * - CR-3
+     - With 24 east pads the east core supply pair would move one site, against the
+       requirement that core supply pads keep their positions.
+     - minor
+     - 23 pads a side are kept. The east IOVdd pad north of the core pair moves into the
+       south site that ``scan_en`` had, and the east VDD and VSS keep the 20th and 21st
+       sites from the northeast corner.
+     - floorplan check (supply pads and core supply east)
+   * - CR-4
+     - A die-area goal with only a maximum passes any smaller outline with other pad
+       positions.
+     - minor
+     - The goal has a minimum too (7,139,000 to 7,140,000 um2), and the floorplan takes the
+       2,672 um die and gives the core all that the pad ring leaves.
+     - sign-off goal ``die_area_um2``
+   * - CR-5
+     - Row R10 still gave the mean-arrival budget as its fix.
+     - minor
+     - Row R10 names the forwarded ``hout_clk`` and the budget at the pins. The registers
+       stay at their pads and chains 0 to 5 still end on them.
+     - this table

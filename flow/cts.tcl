@@ -20,7 +20,13 @@ proc pad_output_of {port} {
 # clk sinks and their centre
 set pad_output [pad_output_of clk]
 set pad_net [$pad_output getNet]
-set sinks [lmap iterm [$pad_net getITerms] {expr {$iterm eq $pad_output ? [continue] : $iterm}}]
+set forward_cell [$block findInst u_hout_clock_output/u_cell]
+if {$forward_cell eq "NULL"} { error "the forwarding buffer of hout_clk, u_hout_clock_output/u_cell, is missing" }
+set forward_input [$forward_cell findITerm A]
+set sinks [lmap iterm [$pad_net getITerms] {expr {$iterm eq $pad_output || $iterm eq $forward_input ? [continue] : $iterm}}]
+
+# the forwarding buffer of hout_clk is no sink of the tree, and joins a leaf of the host output registers below
+$forward_input disconnect
 set sum_x 0.0
 set sum_y 0.0
 foreach iterm $sinks {
@@ -183,55 +189,90 @@ proc add_leaf {name master parent iterms} {
 }
 
 # host output registers
-# the host output budget counts from the mean clock arrival, so the registers at the host output pads are clocked a level early, within the 0.3 ns that port registers may lie from the mean
+# each host output pad is driven by its register through three delay cells
 set host_registers {}
 foreach bterm [$block getBTerms] {
-    if {![string match hout* [$bterm getName]]} continue
+    if {![string match hout_* [$bterm getName]] || [$bterm getName] eq "hout_clk"} continue
     foreach iterm [[$bterm getNet] getITerms] {
         set pad_input [[$iterm getInst] findITerm c2p]
-        if {$pad_input eq "NULL" || [[$pad_input getNet] getFirstOutput] eq "NULL"} continue
+        if {$pad_input eq "NULL"} continue
         set register [[[$pad_input getNet] getFirstOutput] getInst]
-        if {[$register findITerm CLK] eq "NULL" && [$register findITerm A] ne "NULL"} {
+        while {[$register findITerm CLK] eq "NULL"} {
             set register [[[[$register findITerm A] getNet] getFirstOutput] getInst]
         }
         lappend host_registers [$register getName]
     }
 }
+if {[llength $host_registers] != 17} { error "found [llength $host_registers] host output registers, not 17" }
 
 # registers on branch buffers
 # the tree builder hangs a few registers straight on buffers that also feed lower levels, which clocks them a level early through a long wire, so they get a leaf buffer of their own at their centre
-# host output registers get theirs beside the branch buffer instead, which keeps them a level early
 set extra_leaves 0
-set host_leaves 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_buffers} continue
     set registers {}
-    set host {}
     set branches 0
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         if {[[[$iterm getInst] getMaster] getName] in $tree_buffers} {
             incr branches
-        } elseif {[[$iterm getInst] getName] in $host_registers} {
-            lappend host $iterm
         } else {
             lappend registers $iterm
         }
     }
-    if {!$branches} continue
-    set master [[$driver getInst] getMaster]
-    if {[llength $registers]} {
-        add_leaf clock_leaf_$extra_leaves $master $net $registers
-        incr extra_leaves
-    }
-    if {[llength $host]} {
-        add_leaf clock_host_leaf_$host_leaves $master [[[$driver getInst] findITerm A] getNet] $host
-        incr host_leaves
-    }
+    if {!$branches || ![llength $registers]} continue
+    add_leaf clock_leaf_$extra_leaves [[$driver getInst] getMaster] $net $registers
+    incr extra_leaves
 }
-puts "leaf buffers for registers on branch buffers: $extra_leaves, for host output registers: $host_leaves"
+puts "leaf buffers for registers on branch buffers: $extra_leaves"
+
+# host output branch
+# the host output registers and the forwarding buffer of hout_clk share the leaves of one branch, which takes the place of the two lowest levels above the first host register, so hout_clk leaves with the registers' own clock at their depth in the tree
+set host_iterms [lmap name $host_registers {[$block findInst $name] findITerm CLK}]
+set first_leaf [[[lindex $host_iterms 0] getNet] getFirstOutput] getInst]
+set first_branch [[[[$first_leaf findITerm A] getNet] getFirstOutput] getInst]
+set host_parent [[$first_branch findITerm A] getNet]
+set host_master [$first_leaf getMaster]
+set old_leaves [lsort -unique [lmap iterm $host_iterms {[[$iterm getNet] getFirstOutput] getInst}]]
+
+set branch [odb::dbInst_create $block $host_master clock_host_branch]
+set branch_net [odb::dbNet_create $block clock_host_branch_net]
+$branch_net setSigType CLOCK
+[$branch findITerm A] connect $host_parent
+[$branch findITerm X] connect $branch_net
+
+set host_sinks [lsort -integer -index 0 [lmap iterm [concat $host_iterms [list $forward_input]] {list [lindex [$iterm getAvgXY] 2] $iterm}]]
+set host_leaves [expr {([llength $host_sinks] + $leaf_fanout - 1) / $leaf_fanout}]
+set group_size [expr {([llength $host_sinks] + $host_leaves - 1) / $host_leaves}]
+set sum_x 0
+set sum_y 0
+for {set group 0} {$group < $host_leaves} {incr group} {
+    set members [lmap entry [lrange $host_sinks [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]] {lindex $entry 1}]
+    add_leaf clock_host_leaf_$group $host_master $branch_net $members
+    lassign [[$block findInst clock_host_leaf_$group] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+$branch setLocation [expr {$sum_x / $host_leaves}] [expr {$sum_y / $host_leaves}]
+$branch setPlacementStatus PLACED
+
+# buffers that the host registers left without loads go, and so do their parents if nothing else hangs on them
+set emptied 0
+set candidates $old_leaves
+while {[llength $candidates]} {
+    set buffer [lindex $candidates 0]
+    set candidates [lrange $candidates 1 end]
+    set net [[$buffer findITerm X] getNet]
+    if {[llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]} continue
+    set parent [[[$buffer findITerm A] getNet] getFirstOutput]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    incr emptied
+    if {$parent ne "NULL" && [[[$parent getInst] getMaster] getName] in $tree_buffers} { lappend candidates [$parent getInst] }
+}
+puts "host output branch: [llength $host_registers] registers and the hout_clk buffer on $host_leaves leaves, $emptied emptied leaves removed"
 
 # distant registers
 # a register far from its leaf buffer sees a slow clock edge, so registers beyond the leaf reach move to a sibling leaf buffer at their centre, which keeps them at the same depth
@@ -405,7 +446,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     if {$ceiling eq "" || $latest < $ceiling} { set ceiling $latest }
     set trimmed 0
     dict for {leaf arrivals} $leaves {
-        if {[[$leaf getMaster] getName] ni $tree_buffers || [string match clock_host_leaf_* [$leaf getName]]} continue
+        if {[[$leaf getMaster] getName] ni $tree_buffers} continue
         set branching 0
         foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
             if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in [concat $tree_buffers $balance_buffer]} { set branching 1 }
@@ -425,12 +466,12 @@ detailed_placement
 estimate_parasitics -placement
 
 # scan enable hold
-# scan_en reaches every scan flop through one buffer tree and arrives ahead of the tree's clock, so delay cells go in at its root rather than on thousands of leaves
+# the scan enable reaches every scan flop through one buffer tree and arrives ahead of the tree's clock, so delay cells go in at its root rather than on thousands of leaves
 set delay_master [[ord::get_db] findMaster $scan_enable_delay]
-set enable_output [pad_output_of scan_en]
+set enable_output [[$block findInst u_scan_enable/u_cell] findITerm X]
 set delays 0
-while {[get_property [lindex [find_timing_paths -from [get_ports scan_en] -path_delay min -sort_by_slack] 0] slack] < $hold_margin} {
-    if {$delays == 16} { error "scan_en hold is not met after $delays delay cells" }
+while {[get_property [lindex [find_timing_paths -through [get_pins u_scan_enable/u_cell/X] -path_delay min -sort_by_slack] 0] slack] < $hold_margin} {
+    if {$delays == 16} { error "scan enable hold is not met after $delays delay cells" }
     set net [$enable_output getNet]
     set delay [odb::dbInst_create $block $delay_master scan_enable_delay_$delays]
     set delayed [odb::dbNet_create $block scan_enable_delay_net_$delays]
@@ -446,7 +487,7 @@ while {[get_property [lindex [find_timing_paths -from [get_ports scan_en] -path_
     $delay setPlacementStatus PLACED
     incr delays
 }
-puts "scan_en delay cells: $delays"
+puts "scan enable delay cells: $delays"
 estimate_parasitics -placement
 
 # transmitter data hold
@@ -488,7 +529,7 @@ report_slack $report_dir/timing_cts.txt "func mode after the tree and repair, pl
 set report [open $report_dir/cts.txt w]
 puts $report "trunk buffers [llength $trunk_buffers] ($trunk_buffer), decaps $decaps, tap at ([expr {$centre_x / $dbu}], [expr {$centre_y / $dbu}]) um"
 puts $report "leaf buffers added $extra_leaves for registers on branch buffers, $host_leaves for host output registers and $sibling_leaves for distant registers, clock buffer twins $twins"
-puts $report "balance buffers $balance_buffers ($balance_buffer), scan_en delay cells $delays ($scan_enable_delay), tx_data delay cells $transmit_delays"
+puts $report "balance buffers $balance_buffers ($balance_buffer), scan enable delay cells $delays ($scan_enable_delay), tx_data delay cells $transmit_delays"
 puts $report "trunk length [expr {($west_leg + $south_leg) / $dbu}] um, west [expr {$west_leg / $dbu}] um, south [expr {$south_leg / $dbu}] um"
 close $report
 report_clock_skew -setup >> $report_dir/cts.txt

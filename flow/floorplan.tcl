@@ -28,8 +28,9 @@ proc instances_of {pattern} {
 }
 
 # synthesis buffers
+# the clock buffers of tx_clk and hout_clk and the delay cells of the host outputs are part of the design, so they stay
 foreach inst [$block getInsts] {
-    if {[string match *u_tx_clock_buffer/* [$inst getName]]} { $inst setDoNotTouch 1 }
+    if {[string match *u_tx_clock_buffer/* [$inst getName]] || [string match u_hout_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 remove_buffers
 
@@ -48,11 +49,10 @@ foreach inst [$block getInsts] {
     }
 }
 set sized_cell_area [expr {max($cell_area, $planned_cell_area)}]
-set core_side [expr {sqrt(($sized_cell_area + $macro_area) / $core_utilization)}]
-set core_width [expr {ceil($core_side / $site_width) * $site_width}]
-set core_height [expr {ceil($core_side / $row_height) * $row_height}]
 
-# die from the pad ring
+# die and core
+# the outline was fixed at RTL freeze from 53% starting utilization, so the die stays 2,672 um square and the core takes all that the pad ring leaves
+set die_side 2672.0
 set pad_master [[ord::get_db] findMaster sg13g2_IOPadIn]
 set corner_master [[ord::get_db] findMaster sg13g2_Corner]
 set pad_width [microns [$pad_master getWidth]]
@@ -60,8 +60,13 @@ set pad_depth [microns [$pad_master getHeight]]
 set corner_size [microns [$corner_master getWidth]]
 set ring_inside [expr {$io_offset + $pad_depth + $core_ring_clearance}]
 set pad_span [expr {$pad_sites * $pad_width}]
-set pad_gap [expr {max($min_pad_gap, int(ceil((max($core_width, $core_height) + 2 * $ring_inside - 2 * $io_offset - 2 * $corner_size - $pad_span) / ($pad_sites + 1.0))))}]
-set die_side [expr {2 * $io_offset + 2 * $corner_size + $pad_span + ($pad_sites + 1) * $pad_gap}]
+set pad_gap [expr {($die_side - 2 * $io_offset - 2 * $corner_size - $pad_span) / ($pad_sites + 1.0)}]
+if {$pad_gap < $min_pad_gap} { error "pads do not fit a die of $die_side um" }
+set core_width [snap [expr {$die_side - 2 * $ring_inside}] $site_width]
+set core_height [snap [expr {$die_side - 2 * $ring_inside}] $row_height]
+if {($sized_cell_area + $macro_area) / ($core_width * $core_height) > $core_utilization + 0.05} {
+    error "the netlist needs more than the fixed core of $core_width x $core_height um"
+}
 set core_x [snap [expr {($die_side - $core_width) / 2}] $site_width]
 set core_y [snap [expr {($die_side - $core_height) / 2}] $row_height]
 
@@ -79,9 +84,9 @@ make_tracks TopMetal2
 # pad ring, north and west sides from the northwest corner, east from the northeast, south from the southwest
 set pad_order(north) [concat IOVSS IOVDD hin_valid [bus hin_data {15 14 13 12 11 10 9}] VDD hin_clk VSS \
     [bus hin_data {8 7 6 5 4 3 2 1 0}] IOVSS]
-set pad_order(east) [concat clk hout_valid [bus hout_data {15 14 13 12 11 10 9 8 7 6 5 4 3 2 1 0}] IOVDD VDD VSS IOVSS IOVDD]
+set pad_order(east) [concat clk hout_clk hout_valid [bus hout_data {15 14 13 12 11 10 9 8 7 6 5 4 3 2 1 0}] VDD VSS IOVSS IOVDD]
 set pad_order(west) [concat [bus adc_ratio {9 8 7 6 5 4 3 2 1 0}] VDD adc_clk VSS [bus adc_sum {9 8 7 6 5 4 3 2 1 0}]]
-set pad_order(south) [concat IOVSS IOVDD tx_clk [bus tx_data {3 2 1 0}] VDD VSS IOVDD rst_n test_mode scan_en \
+set pad_order(south) [concat IOVSS IOVDD tx_clk [bus tx_data {3 2 1 0}] VDD VSS IOVDD rst_n test_mode IOVDD \
     IOVSS VDD VSS tck tms tdi tdo trst_n IOVDD IOVSS]
 
 # supply pads whose names carry a side go to that side

@@ -5,30 +5,47 @@ read_constraints constraints/func.sdc
 source constraints/flow.tcl
 set_dont_use $dont_use_cells
 
-# host output nets stay unbuffered
+# host output paths stay unbuffered
+# each host output leaves its register through three kept delay cells, and hout_clk leaves the forwarding buffer, so every net from there to the pad is kept from repair
 set block [ord::get_db_block]
 set host_registers {}
+set host_cells {}
 foreach bterm [$block getBTerms] {
     if {![string match hout_* [$bterm getName]]} continue
     foreach iterm [[$bterm getNet] getITerms] {
         set pad [$iterm getInst]
         if {![string match PAD* [[$pad getMaster] getType]]} continue
         set net [[$pad findITerm c2p] getNet]
-        set register [[$net getFirstOutput] getInst]
-        if {![string match sg13g2_*df* [[$register getMaster] getName]]} {
-            error "[$bterm getName] is driven by [$register getName], not by its register"
+        set driver [[$net getFirstOutput] getInst]
+        set chain {}
+        while {[string match sg13g2_dlygate* [[$driver getMaster] getName]]} {
+            set_dont_touch [get_nets [$net getName]]
+            lappend chain $driver
+            set net [[$driver findITerm A] getNet]
+            set driver [[$net getFirstOutput] getInst]
+        }
+        if {[$bterm getName] eq "hout_clk"} {
+            if {![string match *u_hout_clock_output/u_cell [$driver getName]]} {
+                error "hout_clk is driven by [$driver getName], not by the forwarding buffer"
+            }
+            set_dont_touch [get_nets [$net getName]]
+            lappend host_cells [list $driver $pad]
+            continue
+        }
+        if {![string match sg13g2_*df* [[$driver getMaster] getName]] || [llength $chain] != 3} {
+            error "[$bterm getName] is driven by [$driver getName] through [llength $chain] delay cells, not by its register through three"
         }
         set_dont_touch [get_nets [$net getName]]
-        lappend host_registers [list $register $pad]
+        lappend host_registers [list $driver $pad [lindex $chain end]]
+        foreach cell $chain { lappend host_cells [list $cell $pad] }
     }
 }
 
 # scan enable kept whole
 # the placer's timing-driven repair would split this net of some 9,000 loads into a daisy chain of small buffers, so it waits for its own tree below
-foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
-    set core_side [[$iterm getInst] findITerm p2c]
-    if {$core_side ne "NULL"} { set enable_root [$core_side getNet] }
-}
+set enable_gate [$block findInst u_scan_enable/u_cell]
+if {$enable_gate eq "NULL"} { error "the scan enable gate u_scan_enable/u_cell is missing" }
+set enable_root [[$enable_gate findITerm X] getNet]
 $enable_root setDoNotTouch 1
 
 # global placement
@@ -40,24 +57,25 @@ file mkdir $report_dir
 puts "scan inputs waiting for stitching: [check_endpoints $report_dir/place_endpoints.txt]"
 
 # host output registers at their pads
+# the registers, their delay cells and the forwarding buffer of hout_clk go to the core edge in front of their pads, where the legalizer packs them
 set core [$block getCoreArea]
-foreach entry $host_registers {
-    lassign $entry register pad
+foreach entry [concat $host_registers $host_cells] {
+    lassign $entry cell pad
     set pin [[$pad findITerm c2p] getBBox]
-    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$register getMaster] getWidth])}]
-    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$register getMaster] getHeight])}]
-    $register setLocation $x $y
+    set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [[$cell getMaster] getWidth])}]
+    set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [[$cell getMaster] getHeight])}]
+    $cell setLocation $x $y
 }
-puts "host output registers moved to their pads: [llength $host_registers]"
+puts "host output registers moved to their pads: [llength $host_registers], delay and forwarding cells: [llength $host_cells]"
 
 # host output register loads
-# the registers of hout_valid and hout_data[15:6] sit inside scan chains and feed their own hold logic, so every load but the pad moves behind a small buffer at the register to keep the long scan wire off the pad path
+# the registers of hout_valid and hout_data[15:6] sit inside scan chains and feed their own hold logic, so every load but the first delay cell moves behind a small buffer at the register to keep the long scan wire off the pad path
 set isolation_master [[ord::get_db] findMaster $host_isolation_buffer]
 set isolated 0
 foreach entry $host_registers {
-    lassign $entry register pad
+    lassign $entry register pad first_delay
     set net [[$register findITerm Q] getNet]
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $pad ? $iterm : [continue]}}]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] && [$iterm getInst] ne $first_delay ? $iterm : [continue]}}]
     if {![llength $loads]} continue
     set buffer [odb::dbInst_create $block $isolation_master host_isolation_$isolated]
     set branch [odb::dbNet_create $block host_isolation_net_$isolated]

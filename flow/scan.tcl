@@ -28,7 +28,14 @@ foreach inst $held {
 set held [lsearch -all -inline -glob [lmap inst $held {[$inst getMaster] getName}] sg13g2_dfr*]
 
 # scan enable to every scan flop
-set scan_enable [core_net_of_port scan_en]
+# the enable is test_mode and hin_data[8] through one kept gate, whose output nothing reads before scan insertion, so it may come without a net
+set enable_gate [$block findInst u_scan_enable/u_cell]
+if {$enable_gate eq "NULL"} { error "the scan enable gate u_scan_enable/u_cell is missing" }
+set scan_enable [[$enable_gate findITerm X] getNet]
+if {$scan_enable eq "NULL"} {
+    set scan_enable [odb::dbNet_create $block scan_enable]
+    [$enable_gate findITerm X] connect $scan_enable
+}
 set scan_flops 0
 foreach inst [$block getInsts] {
     set enable [$inst findITerm SCE]

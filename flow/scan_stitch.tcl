@@ -151,11 +151,15 @@ foreach inst $tck_flops {
 }
 
 # hout registers close chains 0 to 5
+# each reaches its pad through the three delay cells of the host output
 set tails {}
 foreach {chain clock scan_in scan_out mux} $chains {
     if {$mux ne ""} continue
     set pad [pad_of_port $block $scan_out]
     set register [[[[$pad findITerm c2p] getNet] getFirstOutput] getInst]
+    while {[string match sg13g2_dlygate* [[$register getMaster] getName]]} {
+        set register [[[[$register findITerm A] getNet] getFirstOutput] getInst]
+    }
     if {[$register findITerm SCD] eq "NULL" || [lsearch -exact [dict get $scan_flops $clock] $register] < 0} {
         error "$scan_out is not driven by a scan flop on $clock"
     }

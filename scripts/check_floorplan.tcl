@@ -111,13 +111,13 @@ proc bus {name bits} {
 }
 
 set expected(north) [concat hin_valid [bus hin_data {15 14 13 12 11 10 9 8 7 6 5 4 3 2 1 0}]]
-set expected(east) [concat clk hout_valid [bus hout_data {15 14 13 12 11 10 9 8 7 6 5 4 3 2 1 0}]]
+set expected(east) [concat clk hout_clk hout_valid [bus hout_data {15 14 13 12 11 10 9 8 7 6 5 4 3 2 1 0}]]
 set expected(west) [concat [bus adc_ratio {9 8 7 6 5 4 3 2 1 0}] adc_clk [bus adc_sum {9 8 7 6 5 4 3 2 1 0}]]
-set expected(south) [concat tx_clk [bus tx_data {3 2 1 0}] rst_n test_mode scan_en tck tms tdi tdo trst_n]
+set expected(south) [concat tx_clk [bus tx_data {3 2 1 0}] rst_n test_mode tck tms tdi tdo trst_n]
 set supplies(north) {1 1 1 2}
-set supplies(east) {1 1 2 1}
+set supplies(east) {1 1 1 1}
 set supplies(west) {1 1 0 0}
-set supplies(south) {2 2 3 3}
+set supplies(south) {2 2 4 3}
 foreach side {north east south west} {
     set row [tokens $side]
     set signals [lsearch -all -inline -not -regexp $row {^(VDD|VSS|IOVDD|IOVSS|hin_clk)$}]
@@ -131,7 +131,7 @@ foreach side {north east south west} {
 set east $position(east)
 set last_hout [lsearch -exact $east {hout_data[0]}]
 set group [lrange $east [expr {$last_hout + 1}] end]
-verdict [expr {[llength $group] == 5 && [lsearch -exact $group VDD] in {1 2 3} && [lsearch -exact $group VSS] in {1 2 3}}] "core supply east" "$group south of hout_data\[0\]"
+verdict [expr {$group eq {VDD VSS IOVSS IOVDD} && [lsearch -exact $east VDD] == 19 && [lsearch -exact $east VSS] == 20}] "core supply east" "$group south of hout_data\[0\], core pair in sites 20 and 21 from the northeast corner"
 set west $position(west)
 set clock [lsearch -exact $west adc_clk]
 verdict [expr {abs([lsearch -exact $west VDD] - $clock) == 1 && abs([lsearch -exact $west VSS] - $clock) == 1}] "core supply west" "beside adc_clk"
@@ -445,13 +445,8 @@ if {$stitched == 0} {
     }
 }
 set enable_net ""
-foreach bterm [$block getBTerms] {
-    if {[$bterm getName] ne "scan_en"} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-        set core_side [[$iterm getInst] findITerm p2c]
-        if {$core_side ne "NULL"} { set enable_net [$core_side getNet] }
-    }
-}
+set enable_gate [$block findInst u_scan_enable/u_cell]
+if {$enable_gate ne "NULL"} { set enable_net [[$enable_gate findITerm X] getNet] }
 proc through_buffers {net} {
     for {set depth 0} {$net ne "NULL" && $depth < 2000} {incr depth} {
         if {[info exists ::source_of($net)]} { return $::source_of($net) }
@@ -468,7 +463,7 @@ foreach inst $scan_flops {
     if {$net ne "NULL"} { set source_of($net) $source }
     if {$source ne $enable_net} { lappend loose [$inst getName] }
 }
-verdict [expr {[llength $scan_flops] > 0 && ![llength $loose]}] "scan enable" "[llength $scan_flops] scan flops, [llength $loose] not on scan_en"
+verdict [expr {[llength $scan_flops] > 0 && ![llength $loose]}] "scan enable" "[llength $scan_flops] scan flops, [llength $loose] not on the scan enable gate"
 
 if {$failures} {
     error "$failures floorplan checks failed"

@@ -69,10 +69,10 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 
 # scan flops, the scan-enable net and the chain links are added by the flow
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { test_mode = 0 }
 ports = []
 stage = "layout"
-reason = "scan flops replace the flops before the power grid and are stitched after global placement; test_mode also selects the chains onto tx_data[1:0]"
+reason = "scan flops replace the flops before the power grid and are stitched after global placement; their enable is test_mode and hin_data[8] through one gate, and test_mode also selects the chains onto tx_data[1:0]"
 
 # the board's 5 pF lies beyond the output pads' stated slew limit but inside their tables
 [[timing.macro_pin]]
