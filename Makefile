@@ -188,3 +188,6 @@ check_floorplan: $(BUILD)/place.odb
 
 clean:
 	rm -rf $(BUILD)
+
+# hand-off views and the pinout
+include flow/handoff.mk
