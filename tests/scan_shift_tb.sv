@@ -10,9 +10,10 @@ module scan_shift_tb;
     logic rst_n = 1'b0;
     logic trst_n = 1'b0;
     logic test_mode = 1'b1;
-    logic scan_en = 1'b1;
+    logic scan_enable = 1'b1;
     logic [CHAINS-1:0] scan_in = '0;
 
+    wire        hout_clk;
     wire        hout_valid;
     wire [15:0] hout_data;
     wire        tx_clk;
@@ -27,14 +28,14 @@ module scan_shift_tb;
         .adc_ratio(10'b0),
         .hin_clk(clocks),
         .hin_valid(1'b0),
-        .hin_data({9'b0, scan_in[7], scan_in[5:0]}),
+        .hin_data({7'b0, scan_enable, 1'b0, scan_in[7], scan_in[5:0]}),
+        .hout_clk(hout_clk),
         .hout_valid(hout_valid),
         .hout_data(hout_data),
         .tx_clk(tx_clk),
         .tx_data(tx_data),
         .rst_n(rst_n),
         .test_mode(test_mode),
-        .scan_en(scan_en),
         .tck(1'b0),
         .tms(1'b1),
         .tdi(1'b0),
@@ -127,16 +128,16 @@ module scan_shift_tb;
             failures += errors != 0;
         end
 
-        // load, capture with scan_en low, then unload
+        // load, capture with the scan enable on hin_data[8] low, then unload
         shift(longest);
         for (int chain = 0; chain < CHAINS; chain++) begin
             for (int position = 0; position < length[chain]; position++) begin
                 loaded[chain][position] = sent[chain][longest - 1 - position];
             end
         end
-        scan_en = 1'b0;
+        scan_enable = 1'b0;
         cycle('0, observed);
-        scan_en = 1'b1;
+        scan_enable = 1'b1;
         shift(longest + pattern_bits + 1);
 
         // a capture that acted as one more shift edge would return the loaded bits moved by one place

@@ -17,6 +17,7 @@ module xcheck_tb;
     logic        tms = 1'b1;
     logic [31:0] identifier = 32'h0;
     logic        checking = 1'b0;
+    wire         hout_clk;
     wire         hout_valid;
     wire  [15:0] hout_data;
     wire         tx_clk;
@@ -31,13 +32,13 @@ module xcheck_tb;
         .hin_clk(hin_clk),
         .hin_valid(hin_valid),
         .hin_data(hin_data),
+        .hout_clk(hout_clk),
         .hout_valid(hout_valid),
         .hout_data(hout_data),
         .tx_clk(tx_clk),
         .tx_data(tx_data),
         .rst_n(rst_n),
         .test_mode(1'b0),
-        .scan_en(1'b0),
         .tck(tck),
         .tms(tms),
         .tdi(1'b0),
@@ -68,11 +69,11 @@ module xcheck_tb;
     // the reduction XOR instead
     always @(negedge clk) begin
         if (checking) begin
-            if ((^{hout_valid, hout_data, tx_clk, tx_data, tdo}) === 1'bx) begin
+            if ((^{hout_clk, hout_valid, hout_data, tx_clk, tx_data, tdo}) === 1'bx) begin
                 unknown_cycles++;
                 if (unknown_cycles <= REPORT_LIMIT) begin
-                    $display("%t: unknown output: hout_valid %b hout_data %h tx_clk %b tx_data %b tdo %b",
-                        $time, hout_valid, hout_data, tx_clk, tx_data, tdo);
+                    $display("%t: unknown output: hout_clk %b hout_valid %b hout_data %h tx_clk %b tx_data %b tdo %b",
+                        $time, hout_clk, hout_valid, hout_data, tx_clk, tx_data, tdo);
                 end
             end
             valid_words += hout_valid === 1'b1;
