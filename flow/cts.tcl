@@ -26,6 +26,7 @@ set forward_input [$forward_cell findITerm A]
 set sinks [lmap iterm [$pad_net getITerms] {expr {$iterm eq $pad_output || $iterm eq $forward_input ? [continue] : $iterm}}]
 
 # the forwarding buffer of hout_clk is no sink of the tree, and joins a leaf of the host output registers below
+$forward_cell setDoNotTouch 0
 $forward_input disconnect
 set sum_x 0.0
 set sum_y 0.0
@@ -229,11 +230,13 @@ foreach net [$block getNets] {
 puts "leaf buffers for registers on branch buffers: $extra_leaves"
 
 # host output branch
-# the host output registers and the forwarding buffer of hout_clk share the leaves of one branch, which takes the place of the two lowest levels above the first host register, so hout_clk leaves with the registers' own clock at their depth in the tree
+# the host output registers and the forwarding buffer of hout_clk share the leaves of one branch, so hout_clk leaves with the registers' own clock
+# the branch hangs one level higher than the leaves that it replaces, because its leaves spread along 1.7 mm of pads and its long wires took that level's delay (0.32 ns late at the same depth)
 set host_iterms [lmap name $host_registers {[$block findInst $name] findITerm CLK}]
-set first_leaf [[[lindex $host_iterms 0] getNet] getFirstOutput] getInst]
+set first_leaf [[[[lindex $host_iterms 0] getNet] getFirstOutput] getInst]
 set first_branch [[[[$first_leaf findITerm A] getNet] getFirstOutput] getInst]
-set host_parent [[$first_branch findITerm A] getNet]
+set upper_branch [[[[$first_branch findITerm A] getNet] getFirstOutput] getInst]
+set host_parent [[$upper_branch findITerm A] getNet]
 set host_master [$first_leaf getMaster]
 set old_leaves [lsort -unique [lmap iterm $host_iterms {[[$iterm getNet] getFirstOutput] getInst}]]
 
@@ -257,6 +260,7 @@ for {set group 0} {$group < $host_leaves} {incr group} {
 }
 $branch setLocation [expr {$sum_x / $host_leaves}] [expr {$sum_y / $host_leaves}]
 $branch setPlacementStatus PLACED
+$forward_cell setDoNotTouch 1
 
 # buffers that the host registers left without loads go, and so do their parents if nothing else hangs on them
 set emptied 0
