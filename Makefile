@@ -12,7 +12,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES PLANNED_CELL_AREA
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff clock_report clock_report_bad check_floorplan scan_shift xcheck ir_map ir_workload clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff clock_report clock_report_bad check_floorplan scan_shift xcheck ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
 all: place
 
 # a stamp file is rewritten only when the hash of what it covers changes, so stages follow content and not dates
@@ -148,32 +148,63 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory xcheck || failed=1; \
 	$(MAKE) --no-print-directory ir_map || failed=1; \
 	$(MAKE) --no-print-directory ir_workload || failed=1; \
+	$(MAKE) --no-print-directory ir_power_virus_own || failed=1; \
 	exit $$failed
 
-# static drop maps from sign-off's pin voltages at the power virus, scaled to 1.25 times its power,
-# and a voltage file with a short line must fail
-ir_map:
+# the run that built the database, named on the maps and in the hot-spot report
+RUN_NAME ?= local
+
+# worst drop in the hot spots that the requirements name, from sign-off's pin voltages, and a voltage file with no pin in the decoder bank must fail
+ir_hotspots: $(BUILD)/final.odb
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
-	python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/ir --scale 1.25 --out $(BUILD)/reports/ir_power_virus
+	IR_RUN=$(RUN_NAME) $(OPENROAD) scripts/ir_hotspots.tcl
+	@if IR_VOLTAGES=tests/cases/ir_hotspots_bad IR_REPORT=$(BUILD)/reports/ir_hotspots_bad.txt IR_REGIONS=$(BUILD)/reports/ir_regions_bad.txt \
+	    $(OPENROAD) scripts/ir_hotspots.tcl > $(BUILD)/logs/ir_hotspots_bad.log 2>&1; then \
+	    echo "ir_hotspots accepted the bad case in tests/cases/ir_hotspots_bad"; exit 1; \
+	else \
+	    grep FAIL $(BUILD)/logs/ir_hotspots_bad.log; echo "bad case refused as it must be"; \
+	fi
+
+# static drop maps from sign-off's pin voltages at the power virus, scaled to 1.25 times its power,
+# and a voltage file with a short line or a power file without its figure must fail
+ir_map: ir_hotspots
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	python3 scripts/ir_map.py --ir $(SIGNOFF_OUT)/ir --scale 1.25 --run $(RUN_NAME) --load "power virus" \
+	    --power $(SIGNOFF_OUT)/report.json --regions $(BUILD)/reports/ir_regions.txt --out $(BUILD)/reports/ir_power_virus
 	@if python3 scripts/ir_map.py --ir tests/cases/ir_bad --out $(BUILD)/reports/ir_bad > $(BUILD)/logs/ir_map_bad.log 2>&1; then \
 	    echo "ir_map accepted the bad case in tests/cases/ir_bad"; exit 1; \
 	else \
 	    grep FAIL $(BUILD)/logs/ir_map_bad.log; echo "bad case refused as it must be"; \
 	fi
+	@if python3 scripts/ir_map.py --ir tests/cases/ir_power_bad --power tests/cases/ir_power_bad/power.json --run bad --load bad \
+	    --out $(BUILD)/reports/ir_power_bad > $(BUILD)/logs/ir_power_bad.log 2>&1; then \
+	    echo "ir_map accepted the bad case in tests/cases/ir_power_bad"; exit 1; \
+	else \
+	    grep FAIL $(BUILD)/logs/ir_power_bad.log; echo "bad case refused as it must be"; \
+	fi
 
-# static drop maps of the workload at 1.25 times its power, from the bench's activity on the RTL,
-# and an activity file that names no register must fail
-ir_workload: $(BUILD)/final.odb
+# static drop maps of the workload at 1.25 times its power, from the bench's activity on the RTL, by the project's own
+# analysis (an estimate), and an activity file that names no register must fail
+ir_workload: $(BUILD)/final.odb ir_hotspots
 	@mkdir -p $(BUILD)/reports $(BUILD)/logs
 	python3 scripts/workload_activity.py --work $(BUILD)/workload_activity --out $(BUILD)/reports/workload_activity.txt
 	$(OPENROAD) scripts/ir_workload.tcl
-	python3 scripts/ir_map.py --ir $(BUILD)/reports/ir_workload --scale 1.25 --out $(BUILD)/reports/ir_workload
+	python3 scripts/ir_map.py --ir $(BUILD)/reports/ir_workload --scale 1.25 --run $(RUN_NAME) --load "workload (own analysis, estimate)" \
+	    --power $(BUILD)/reports/ir_workload/power.json --regions $(BUILD)/reports/ir_regions.txt --out $(BUILD)/reports/ir_workload
 	@if IR_ACTIVITY=tests/cases/ir_workload_bad/activity.txt IR_OUT=$(BUILD)/reports/ir_workload_bad \
 	    $(OPENROAD) scripts/ir_workload.tcl > $(BUILD)/logs/ir_workload_bad.log 2>&1; then \
 	    echo "ir_workload accepted the bad case in tests/cases/ir_workload_bad"; exit 1; \
 	else \
 	    grep FAIL $(BUILD)/logs/ir_workload_bad.log; echo "bad case refused as it must be"; \
 	fi
+
+# the same own analysis on the power virus, to compare with sign-off's figure on the same database
+ir_power_virus_own: $(BUILD)/final.odb ir_hotspots
+	@mkdir -p $(BUILD)/reports $(BUILD)/logs
+	python3 scripts/workload_activity.py --test power_virus --work $(BUILD)/power_virus_activity --out $(BUILD)/reports/power_virus_activity.txt
+	IR_ACTIVITY=$(BUILD)/reports/power_virus_activity.txt IR_OUT=$(BUILD)/reports/ir_power_virus_own $(OPENROAD) scripts/ir_workload.tcl
+	python3 scripts/ir_map.py --ir $(BUILD)/reports/ir_power_virus_own --scale 1.25 --run $(RUN_NAME) --load "power virus (own analysis, estimate)" \
+	    --power $(BUILD)/reports/ir_power_virus_own/power.json --regions $(BUILD)/reports/ir_regions.txt --out $(BUILD)/reports/ir_power_virus_own
 
 # the placed design must pass, and the rotated-macro case must be refused
 check_floorplan: $(BUILD)/place.odb

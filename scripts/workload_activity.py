@@ -51,7 +51,7 @@ def fail(message):
 
 def run(command, log):
     with open(log, "w") as output:
-        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT, cwd=ROOT,
+        result = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT,
                                 env=dict(os.environ, TMPDIR=os.environ.get("TMPDIR", "/tmp")))
     if result.returncode != 0:
         print("".join(open(log).readlines()[-20:]), end="")
@@ -81,11 +81,11 @@ def clock_energies(library, port):
     return energies
 
 
-def build(work, jobs):
-    design = json.load(open(os.path.join(ROOT, "design.json")))
+def build(work, jobs, test):
+    design = json.load(open("design.json"))
     bench = design["bench"]
-    if "+test=workload" not in bench["plusargs"]:
-        fail("design.json has no +test=workload run")
+    if f"+test={test}" not in bench["plusargs"]:
+        fail(f"design.json has no +test={test} run")
 
     # cell models from Liberty; the clock gate has no function there and has its own model
     cells = os.path.join(work, "cells.v")
@@ -113,7 +113,7 @@ def build(work, jobs):
         output.write("`verilator_config\n")
         for path, instance in [(path, f"{design['top']}\\s+dut") for path in bench["files"]] + \
                 [(path, r"rocs_core\s+(#\(.*\)\s*)?u_core") for path in design["files"]]:
-            lines = open(os.path.join(ROOT, path)).read().splitlines()
+            lines = open(path).read().splitlines()
             kept = set()
             for number, line in enumerate(lines, start=1):
                 if re.match(rf"\s*{instance}\b", line):
@@ -188,28 +188,32 @@ def read_saif(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="register and SRAM activity of the bench's workload run")
+    parser = argparse.ArgumentParser(description="register and SRAM activity of one of the bench's runs")
+    parser.add_argument("--test", default="workload", help="bench run, as in +test=NAME")
+    parser.add_argument("--root", default=ROOT, help="checkout whose RTL and bench are run, for the database of an earlier run")
     parser.add_argument("--work", default="build/rocs_chip/workload_activity")
     parser.add_argument("--out", required=True, help="activity file for scripts/ir_workload.tcl")
     parser.add_argument("--jobs", type=int, default=2)
     arguments = parser.parse_args()
-    os.chdir(ROOT)
-    os.makedirs(arguments.work, exist_ok=True)
+    work = os.path.abspath(arguments.work)
+    out = os.path.abspath(arguments.out)
+    os.chdir(arguments.root)
+    os.makedirs(work, exist_ok=True)
     started = time.time()
 
-    program, saif, period_ns = build(arguments.work, arguments.jobs)
+    program, saif, period_ns = build(work, arguments.jobs, arguments.test)
     built = time.time()
     if os.path.exists(saif):
         os.remove(saif)
-    log = os.path.join(arguments.work, "run.log")
+    log = os.path.join(work, "run.log")
     with open(log, "w") as output:
-        result = subprocess.run([program, "+test=workload", f"+period_ns={period_ns:g}"],
-                                stdout=output, stderr=subprocess.STDOUT, cwd=ROOT)
+        result = subprocess.run([program, f"+test={arguments.test}", f"+period_ns={period_ns:g}"],
+                                stdout=output, stderr=subprocess.STDOUT)
     lines = open(log).read().splitlines()
     printed = [line for line in lines if line.strip() and not line.startswith(("ACCESS ", "- "))]
     if result.returncode != 0 or not printed or printed[-1] != "BENCH PASS" or any("BENCH FAIL" in line for line in lines):
-        fail(f"the workload run did not pass (see {log})")
-    print(f"build {built - started:.0f} s, workload run {time.time() - built:.0f} s")
+        fail(f"the {arguments.test} run did not pass (see {log})")
+    print(f"build {built - started:.0f} s, {arguments.test} run {time.time() - built:.0f} s")
 
     # register and SRAM pin activity
     nets, duration = read_saif(saif)
@@ -245,15 +249,16 @@ def main():
     if not macro_watts:
         fail("the run printed no SRAM edge counts")
 
-    with open(arguments.out, "w") as output:
+    with open(out, "w") as output:
+        output.write(f"run {arguments.test}\n")
         output.write(f"cycles {cycles:.0f} {period_ns:g}\n")
         for name, (toggles, duty) in sorted(nets.items()):
             if name.startswith(prefix):
                 output.write(f"net {name[len(prefix):]} {toggles / cycles:.6g} {duty:.6g}\n")
         for instance, watts in sorted(macro_watts.items()):
             output.write(f"macro {instance} {watts:.6g}\n")
-    print(f"estimate from the RTL workload run: {cycles:.0f} clk cycles, {len(nets)} net bits, "
-          f"{len(macro_watts)} SRAM instances, activity in {arguments.out}")
+    print(f"estimate from the RTL {arguments.test} run: {cycles:.0f} clk cycles, {len(nets)} net bits, "
+          f"{len(macro_watts)} SRAM instances, activity in {out}")
 
 
 if __name__ == "__main__":
