@@ -418,9 +418,12 @@ Power grid and IR drop
 A core ring on TopMetal1 and TopMetal2 takes each core supply pad through a direct strap.
 TopMetal1 vertical and TopMetal2 horizontal straps cover the core, Metal5 straps cross every
 SRAM's Metal4 supply pins, and Metal1 follow-pin rails feed the rows. Signals stay on Metal1
-to Metal5. The decoder bank and its buffers draw the densest current, so the grid over them
-is reinforced on TopMetal1 and TopMetal2 first, and Metal5 stays at the pitch that the via
-stacks need, because Metal5 tracks there carry the decoder datapaths.
+to Metal5. The decoder bank and its buffers draw the densest current, but the grid over them
+has the same pitch as the rest of the core. A denser TopMetal1 set there would bring a via
+stack down to the rails at every crossing, and those stacks take Metal2 to Metal5 tracks
+that the decoder datapaths need. At the same pitch the bank's worst drop was 0.659% (VDD)
+and 0.674% (VSS) at 1.25 times the power-virus power in run full-3, against the 2% limit,
+and the Metal5 straps took 5.6% of the Metal5 track length over the bank.
 
 The limit is 2% static drop per rail at 1.25 times the power-virus power. Static drop is
 linear in current, so the limit at the power-virus power itself is 1.6%, or 19.2 mV at
@@ -438,7 +441,7 @@ linear in current, so the limit at the power-virus power itself is 1.6%, or 19.2
      - five pads per rail, direct straps
    * - TopMetal1 and TopMetal2 straps
      - 8 mV
-     - strap pitch and width, reinforced over the decoders
+     - strap pitch and width
    * - Metal5, via stacks and Metal1 rails
      - 7 mV
      - via arrays at every crossing, rails of the platform width

@@ -41,11 +41,6 @@ add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top1_width -pitch $top1_
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $top2_width -pitch $top2_pitch -offset $top2_offset \
     -extend_to_core_ring
 
-# decoder bank reinforcement
-# a second TopMetal1 set halves the strap pitch over the west band only, since the decoders and reply buffers draw the densest current
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width $top1_width -pitch $top1_pitch \
-    -offset [expr {$top1_offset + $top1_pitch / 2}] -number_of_straps [expr {int(ceil($west_band_width / $top1_pitch))}]
-
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
