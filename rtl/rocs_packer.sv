@@ -72,22 +72,44 @@ module rocs_packer (
     logic [2:0]  input_head;
     logic [2:0]  input_tail;
     logic [3:0]  input_count;
+    logic [3:0]  input_count_next;
     logic        accept;
     logic        new_ready;
     candidate_t  new_head;
 
+    candidate_t  input_front;
+    candidate_t  input_behind;
+    logic [2:0]  input_after;
+    logic [2:0]  input_before;
+
     deferred_t   deferred_queue [32];
-    deferred_t   replay_head;
+    deferred_t   after_entry;
+    deferred_t   pushed_entry;
+    candidate_t  pushed_candidate;
+    candidate_t  after_candidate;
+    candidate_t  replay_front;
+    candidate_t  replay_behind;
+    logic [4:0]  deferred_after;
+    logic [4:0]  deferred_before;
     logic [4:0]  deferred_head;
     logic [4:0]  deferred_tail;
     logic [5:0]  deferred_count;
     logic [5:0]  replay_count;
+    logic [5:0]  replay_count_next;
     logic        deferred_push;
     logic        deferred_full_drop;
 
     candidate_t  current;
     candidate_t  current_next;
-    candidate_t  replay_candidate;
+    logic        next_source_current;
+    logic        next_replay_waiting;
+    logic        next_input_waiting;
+    logic        source_current;
+    logic        source_replay;
+    logic        source_input;
+    logic        source_incoming;
+    logic [16:0] early_start;
+    logic [16:0] early_end;
     logic        current_valid;
     logic        current_replay;
     logic        consume;
@@ -108,7 +130,7 @@ module rocs_packer (
     logic [4:0]  placed_count;
     logic [16:0] slot;
     logic [17:0] slot_step;
-    logic [17:0] reply_first;
+    logic [16:0] reply_first;
     logic [17:0] reply_last;
     logic        sums_ready;
     logic        close_pending;
@@ -116,14 +138,29 @@ module rocs_packer (
     logic        select_jump;
     logic        select_step;
     logic        select_hold;
+    logic        keep_sums;
     logic [17:0] step_first;
     logic [17:0] step_last;
+    logic [17:0] step_step;
     logic [17:0] hold_first;
     logic [17:0] hold_last;
+    logic [17:0] hold_step;
     logic [16:0] window_start [16];
     logic [16:0] window_end [16];
 
     logic [15:0] placed;
+    logic [15:0] newest;
+    logic        newest_transmit;
+    logic        newest_reply;
+    logic [16:0] compare_slot;
+    logic [17:0] compare_slot_end;
+    logic [15:0] transmit_next;
+    logic [15:0] hold_reply_next;
+    logic [15:0] step_reply_next;
+    logic [15:0] hold_transmit;
+    logic [15:0] step_transmit;
+    logic [15:0] hold_reply;
+    logic [15:0] step_reply;
     logic [15:0] transmit_meets;
     logic [15:0] reply_meets;
     logic [16:0] hit_end;
@@ -165,7 +202,7 @@ module rocs_packer (
 
     assign accept = cand_valid & dwell_active;
     assign new_ready = (input_count != 4'd0) | accept;
-    assign new_head = (input_count != 4'd0) ? input_queue[input_head] : incoming;
+    assign new_head = (input_count != 4'd0) ? input_front : incoming;
 
     // the predictor counts on an empty queue to cover its reads in flight
     assign cand_credit = (input_count == 4'd0);
@@ -192,12 +229,10 @@ module rocs_packer (
     assign unread_new = close_period & current_valid & ~current_replay;
     assign unread_replay = close_period & current_valid & current_replay;
 
-    // compare against placed windows
-    for (genvar i = 0; i < 16; i++) begin : gen_window
-        assign placed[i] = (placed_count > 5'(i));
-        assign transmit_meets[i] = placed[i] & (slot < window_end[i]) & ({1'b0, window_start[i]} < slot_step);
-        assign reply_meets[i] = placed[i] & (reply_first < {1'b0, window_end[i]}) & ({1'b0, window_start[i]} < reply_last);
-    end
+    // stage 6 decision
+    // the compare results were formed in the previous cycle, once for a commit there and once for any other outcome
+    assign transmit_meets = retire_commit ? step_transmit : hold_transmit;
+    assign reply_meets = retire_commit ? step_reply : hold_reply;
 
     assign transmit_hit = |transmit_meets;
     assign reply_hit = |reply_meets;
@@ -247,24 +282,82 @@ module rocs_packer (
     assign dwell_done = plan_ready;
 
     // stage 6 loop
-    // the sums for the next candidate are formed for every outcome and the decision only picks one, written as and-or
-    // so that synthesis does not share one adder behind a multiplexer on the decision
-    // a transmit hit costs the next cycle, in which the sums and the limit check are rebuilt
     assign select_restart = plan_start | close_period;
     assign select_jump = decide & transmit_hit;
     assign select_step = commit;
     assign select_hold = ~select_restart & ~select_jump & ~select_step;
 
-    assign step_first = slot_step + {1'b0, current_next.window_start};
-    assign step_last = slot_step + {1'b0, current_next.window_end};
-    assign hold_first = {1'b0, slot} + {1'b0, current_next.window_start};
-    assign hold_last = {1'b0, slot} + {1'b0, current_next.window_end};
+    // a candidate held without a decision keeps its sums and reply results, since neither the slot nor the windows move
+    assign keep_sums = sums_ready & ~load_current;
 
+    // candidate of the next cycle
+    // the source is registered from the next state of the queues, so that the sums below start at flops
+    // it is loaded every cycle and read only for a candidate taken in, so it takes no reset
+    // after a transmit hit the held candidate is the source, because the slot has moved under it
+    assign next_source_current = ~plan_start & select_jump & (take_replay | take_new);
+    assign next_replay_waiting = ~plan_start & (replay_count_next != 6'd0);
+    assign next_input_waiting = ~plan_start & (input_count_next != 4'd0);
+
+    always_ff @(posedge clk) begin
+        source_current <= next_source_current;
+        source_replay <= ~next_source_current & next_replay_waiting;
+        source_input <= ~next_source_current & ~next_replay_waiting & next_input_waiting;
+        source_incoming <= ~next_source_current & ~next_replay_waiting & ~next_input_waiting;
+    end
+
+    assign early_start = ({17{source_current}} & current.window_start)
+                       | ({17{source_replay}} & replay_front.window_start)
+                       | ({17{source_input}} & input_front.window_start)
+                       | ({17{source_incoming}} & cand_start);
+
+    assign early_end = ({17{source_current}} & current.window_end)
+                     | ({17{source_replay}} & replay_front.window_end)
+                     | ({17{source_input}} & input_front.window_end)
+                     | ({17{source_incoming}} & cand_end);
+
+    // sums of the next cycle
+    assign hold_step = {1'b0, slot} + {1'b0, SLOT_SAMPLES};
+    assign hold_first = {1'b0, slot} + {1'b0, early_start};
+    assign hold_last = {1'b0, slot} + {1'b0, early_end};
+    assign step_step = slot_step + {1'b0, SLOT_SAMPLES};
+    assign step_first = slot_step + {1'b0, early_start};
+    assign step_last = slot_step + {1'b0, early_end};
+
+    // compares of the next cycle
+    // a hold keeps the transmit results, and a commit or the cycle after a transmit hit forms them again
+    // the interval starts at slot for both, because after a commit the stretch from slot to slot_step has just been found free of every placed window
+    assign compare_slot = slot;
+    assign compare_slot_end = sums_ready ? step_step : hold_step;
+
+    // a commit places window placed_count from reply_first and reply_last, which are compared directly
+    assign newest_transmit = (slot_step[16:0] < reply_last[16:0]) & ({1'b0, reply_first} < step_step);
+    assign newest_reply = (step_first < {1'b0, reply_last[16:0]}) & ({1'b0, reply_first} < step_last);
+
+    for (genvar i = 0; i < 16; i++) begin : gen_window
+        assign placed[i] = (placed_count > 5'(i));
+        assign newest[i] = (placed_count == 5'(i));
+
+        assign transmit_next[i] = placed[i] & (compare_slot < window_end[i]) & ({1'b0, window_start[i]} < compare_slot_end);
+        assign hold_reply_next[i] = placed[i] & (hold_first < {1'b0, window_end[i]}) & ({1'b0, window_start[i]} < hold_last);
+        assign step_reply_next[i] = newest[i] ? newest_reply : (placed[i] & (step_first < {1'b0, window_end[i]}) & ({1'b0, window_start[i]} < step_last));
+    end
+
+    // the results are loaded every cycle and read only in a decision, so they take no reset
+    // a restart empties the period, so the transmit results, which are kept over holds, are cleared
+    always_ff @(posedge clk) begin
+        hold_transmit <= select_restart ? 16'd0 : (sums_ready ? transmit_meets : transmit_next);
+        step_transmit <= select_restart ? 16'd0 : ((newest & {16{newest_transmit}}) | (~newest & transmit_next));
+        hold_reply <= keep_sums ? reply_meets : hold_reply_next;
+        step_reply <= step_reply_next;
+    end
+
+    // the decision only picks among sums already formed, written as and-or so that synthesis puts no adder behind a multiplexer on it
+    // a transmit hit costs the next cycle, in which the sums and the limit check are formed for the new slot
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot <= 17'd0;
             slot_step <= 18'd0;
-            reply_first <= 18'd0;
+            reply_first <= 17'd0;
             reply_last <= 18'd0;
             sums_ready <= 1'b0;
             close_pending <= 1'b0;
@@ -274,16 +367,17 @@ module rocs_packer (
                   | ({17{select_hold}} & slot);
 
             slot_step <= ({18{select_restart}} & {1'b0, SLOT_SAMPLES})
-                       | ({18{select_step}} & (slot_step + {1'b0, SLOT_SAMPLES}))
-                       | ({18{select_hold}} & ({1'b0, slot} + {1'b0, SLOT_SAMPLES}));
+                       | ({18{select_step}} & step_step)
+                       | ({18{select_hold}} & hold_step);
 
-            reply_first <= ({18{select_restart}} & {1'b0, current_next.window_start})
-                         | ({18{select_step}} & step_first)
-                         | ({18{select_hold}} & hold_first);
+            // the cycle after a restart never decides, and forms the sums itself
+            reply_first <= ({17{select_step}} & step_first[16:0])
+                         | ({17{select_hold & ~keep_sums}} & hold_first[16:0])
+                         | ({17{select_hold & keep_sums}} & reply_first);
 
-            reply_last <= ({18{select_restart}} & {1'b0, current_next.window_end})
-                        | ({18{select_step}} & step_last)
-                        | ({18{select_hold}} & hold_last);
+            reply_last <= ({18{select_step}} & step_last)
+                        | ({18{select_hold & ~keep_sums}} & hold_last)
+                        | ({18{select_hold & keep_sums}} & reply_last);
 
             sums_ready <= ~select_jump;
 
@@ -311,22 +405,14 @@ module rocs_packer (
     for (genvar i = 0; i < 16; i++) begin : gen_window_load
         always_ff @(posedge clk) begin
             if (placed_count == 5'(i)) begin
-                window_start[i] <= reply_first[16:0];
+                window_start[i] <= reply_first;
                 window_end[i] <= reply_last[16:0];
             end
         end
     end
 
     // stage 6 input register
-    assign replay_candidate = {
-        replay_head.index,
-        replay_head.long_reply,
-        replay_head.uf5,
-        replay_head.window_start,
-        17'(replay_head.window_start + {5'd0, replay_head.window_length})
-    };
-
-    assign current_next = take_replay ? replay_candidate : (take_new ? new_head : current);
+    assign current_next = take_replay ? replay_front : (take_new ? new_head : current);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -349,6 +435,8 @@ module rocs_packer (
     end
 
     // input queue
+    assign input_count_next = input_count + {3'd0, accept} - {3'd0, take_new} + {3'd0, unread_new};
+
     always_ff @(posedge clk) begin
         if (accept) begin
             input_queue[input_tail] <= incoming;
@@ -367,27 +455,89 @@ module rocs_packer (
         end else begin
             input_tail <= input_tail + {2'd0, accept};
             input_head <= input_head + {2'd0, take_new} - {2'd0, unread_new};
-            input_count <= input_count + {3'd0, accept} - {3'd0, take_new} + {3'd0, unread_new};
+            input_count <= input_count_next;
+        end
+    end
+
+    // input queue front
+    // the head entry is held in a register loaded a cycle ahead, and so is the entry behind it, which is the head again after a period close takes a candidate back
+    assign input_after = input_head + 3'd1;
+    assign input_before = input_head - 3'd1;
+
+    always_ff @(posedge clk) begin
+        if (take_new) begin
+            input_front <= (accept & (input_tail == input_after)) ? incoming : input_queue[input_after];
+            input_behind <= (accept & (input_tail == input_head)) ? incoming : input_front;
+        end else if (unread_new) begin
+            input_front <= (accept & (input_tail == input_before)) ? incoming : input_behind;
+        end else begin
+            if (accept & (input_tail == input_head)) begin
+                input_front <= incoming;
+            end
+            if (accept & (input_tail == input_before)) begin
+                input_behind <= incoming;
+            end
         end
     end
 
     // deferred list
+    // every entry present when the period closes is offered again
+    assign replay_count_next = close_period ? (deferred_count + {5'd0, deferred_push} + {5'd0, unread_replay}) : (replay_count - {5'd0, take_replay});
+
     assign deferred_push = retire_defer & (deferred_count != 6'd32);
     assign deferred_full_drop = retire_defer & (deferred_count == 6'd32);
 
+    assign pushed_entry = {
+        retire_candidate.index,
+        retire_candidate.long_reply,
+        retire_candidate.uf5,
+        retire_candidate.window_start,
+        12'(retire_candidate.window_end - retire_candidate.window_start)
+    };
+
     always_ff @(posedge clk) begin
         if (deferred_push) begin
-            deferred_queue[deferred_tail] <= {
-                retire_candidate.index,
-                retire_candidate.long_reply,
-                retire_candidate.uf5,
-                retire_candidate.window_start,
-                12'(retire_candidate.window_end - retire_candidate.window_start)
-            };
+            deferred_queue[deferred_tail] <= pushed_entry;
         end
     end
 
-    assign replay_head = deferred_queue[deferred_head];
+    // deferred list front
+    // held as at the input queue, with the window end formed on the way in
+    assign deferred_after = deferred_head + 5'd1;
+    assign deferred_before = deferred_head - 5'd1;
+    assign after_entry = deferred_queue[deferred_after];
+
+    assign pushed_candidate = {
+        pushed_entry.index,
+        pushed_entry.long_reply,
+        pushed_entry.uf5,
+        pushed_entry.window_start,
+        17'(pushed_entry.window_start + {5'd0, pushed_entry.window_length})
+    };
+
+    assign after_candidate = {
+        after_entry.index,
+        after_entry.long_reply,
+        after_entry.uf5,
+        after_entry.window_start,
+        17'(after_entry.window_start + {5'd0, after_entry.window_length})
+    };
+
+    always_ff @(posedge clk) begin
+        if (take_replay) begin
+            replay_front <= (deferred_push & (deferred_tail == deferred_after)) ? pushed_candidate : after_candidate;
+            replay_behind <= (deferred_push & (deferred_tail == deferred_head)) ? pushed_candidate : replay_front;
+        end else if (unread_replay) begin
+            replay_front <= (deferred_push & (deferred_tail == deferred_before)) ? pushed_candidate : replay_behind;
+        end else begin
+            if (deferred_push & (deferred_tail == deferred_head)) begin
+                replay_front <= pushed_candidate;
+            end
+            if (deferred_push & (deferred_tail == deferred_before)) begin
+                replay_behind <= pushed_candidate;
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -405,12 +555,7 @@ module rocs_packer (
             deferred_head <= deferred_head + {4'd0, take_replay} - {4'd0, unread_replay};
             deferred_count <= deferred_count + {5'd0, deferred_push} - {5'd0, take_replay} + {5'd0, unread_replay};
 
-            // every entry present when the period closes is offered again
-            if (close_period) begin
-                replay_count <= deferred_count + {5'd0, deferred_push} + {5'd0, unread_replay};
-            end else begin
-                replay_count <= replay_count - {5'd0, take_replay};
-            end
+            replay_count <= replay_count_next;
         end
     end
 
