@@ -288,3 +288,106 @@ the requirements, the plan and the locked limits before it was built.
      - Row R10 names the forwarded ``hout_clk`` and the budget at the pins. The registers
        stay at their pads and chains 0 to 5 still end on them.
      - this table
+
+Packer loop restructured for timing
+-----------------------------------
+
+The stage-6 compares of the next candidate are formed a cycle early, once for each outcome
+of the current decision (see the specification, Packer pipeline). A separate reading of the
+change against the requirements, the plan and the specification worked the cases below
+cycle by cycle through the new RTL, beside the previous packer on identical inputs in a
+lockstep simulation of 3,800 seeds of 200,000 cycles (ports and decisions compared every
+cycle), with planted faults to show that the lockstep sees them. It found no failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Case worked
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Back-to-back commits, the second candidate compared against the window placed in the
+       cycle before.
+     - none found
+     - none needed
+     - lockstep; bench runs ``packer`` and ``workload``
+   * - P2
+     - A commit, a transmit hit (jump), a commit.
+     - none found
+     - none needed
+     - lockstep
+   * - P3
+     - A jump with a candidate loaded at once, or in the cycle after the jump.
+     - none found
+     - none needed
+     - lockstep
+   * - P4
+     - A hold between commits (write stall, held candidate keeping its sums), and a hold right
+       after a commit.
+     - none found
+     - none needed
+     - lockstep
+   * - P5
+     - A period close with a candidate in stage 6, sent back to the head of its own queue
+       (new or replay).
+     - none found
+     - none needed
+     - lockstep; the bench does not reach it (one surviving mutant of the input queue's
+       take-back register, listed in the README)
+   * - P6
+     - ``plan_start`` with a candidate or queue entries in flight, outside the protocol.
+     - none found
+     - none needed
+     - lockstep with restarts in mid-dwell
+   * - P7
+     - The 16th window and the close that follows.
+     - none found
+     - none needed
+     - lockstep, windows in range order
+   * - P8
+     - A replay taken while the previous cycle's deferral is pushed, and a push into an empty
+       or one-entry deferred list.
+     - none found
+     - none needed
+     - lockstep
+   * - P9
+     - The deferred list full when a replay is taken, full-list drops, a close that sends a
+       replay back while a deferral is pushed.
+     - none found
+     - none needed
+     - lockstep
+   * - P10
+     - The input queue empty and refilled, a candidate taken straight from the input, seven
+       entries plus an arrival at a close.
+     - none found
+     - none needed
+     - lockstep
+   * - P11
+     - A transmit interval that meets the window placed in the cycle before (short reply
+       delay).
+     - none found
+     - none needed
+     - lockstep
+   * - P12
+     - No unknown decision after reset, although the new result and source registers take
+       no reset.
+     - none found
+     - none needed
+     - four-state lockstep in Icarus; ``make xcheck``
+   * - P13
+     - Two parts of the new logic could not change the outcome within the protocol: the
+       slot select at the start of the transmit interval, and the restart clear of the
+       commit-side transmit results.
+     - minor
+     - The start select was removed (the stretch from ``slot`` to ``slot_step`` has just been
+       found free after a commit). The restart clear stays, because without it a
+       ``plan_start`` in mid-dwell, outside the protocol, changed the decisions.
+     - lockstep, 24 seeds after the change, half of them with restarts in mid-dwell
+   * - P14
+     - All nine bench runs, new packer against the previous one.
+     - none found
+     - none needed
+     - bench, identical logs, ``FIGURE screen_cycles 1087``

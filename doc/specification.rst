@@ -260,7 +260,12 @@ seven cycles:
 
 Stage 6 is a one-cycle loop: the slot offset, the window registers and the placed count it
 updates are what the next candidate is compared with, so it has no bypass and is not
-pipelined. A 1,024-target screen takes 1,024 x 32/31 + 7, about 1,064 cycles, whatever the
+pipelined. To keep the compare out of the loop, the next candidate's transmit and reply
+results against every placed window are formed during the current decision cycle, once for
+the case that the current candidate commits (which adds the window that it places, taken
+from its own reply-window registers) and once for every other outcome. The next decision
+picks one set by the registered commit, ORs it and decides. A candidate held without a
+decision keeps its sums and reply results, and a restart clears the transmit results. A 1,024-target screen takes 1,024 x 32/31 + 7, about 1,064 cycles, whatever the
 host does. Each replay of a deferred candidate costs one more cycle, and so do transmit
 hits, period closes and plan-write stalls (the interface specification counts each). The goal
 for a dwell is 1,100 cycles from the start of the screen to its last commit. It holds for
@@ -384,8 +389,10 @@ and hold uncertainty 50 ps on every clock.
        registers at the pins leave about 1.5 ns after derate and uncertainty
    * - packer loop
      - 10 ns
-     - 17-bit additions, 32 interval comparisons, a 16-way OR and the commit select, about
-       6 ns at the slow corner before wires
+     - the result set picked by the registered commit, a 16-way OR and the commit select
+       into about 90 register bits, about 2.8 ns at the slow corner before wires; the 17-bit
+       additions and 32 interval comparisons of the next candidate take about 4.8 ns in the
+       cycle before
 
 The host output registers sit beside the east pads on leaves of the same branch as the
 ``hout_clk`` buffer, and ``hout_valid`` and ``hout_data`` leave through the same pad type as
