@@ -1,23 +1,16 @@
 source flow/setup.tcl
 load_stage route {slow fast}
 set_layer_settings
-set ::clock_tree_built 1
-read_constraints constraints/func.sdc
-source constraints/flow.tcl
 set_dont_use $dont_use_cells
 file mkdir $report_dir
 set block [ord::get_db_block]
 
-# extracted parasitics
-# extraction rewrites the router's patches in the database that it runs on, which the detailed router then refuses as diagonal wires, so the routed database is extracted in a session of its own
-set extract_script [open $build_dir/eco_extract.tcl w]
-puts $extract_script "read_db $build_dir/route.odb"
-puts $extract_script "define_process_corner -ext_model_index 0 X"
-puts $extract_script "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules"
-puts $extract_script "write_spef $build_dir/eco_routed.spef"
-close $extract_script
-exec openroad -no_init -no_splash -exit $build_dir/eco_extract.tcl >@ stdout 2>@ stderr
-read_spef $build_dir/eco_routed.spef
+# extracted parasitics at both corners
+read_extracted_parasitics $build_dir/route.odb $build_dir/eco_routed.spef
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source constraints/flow.tcl
+read_corner_parasitics $build_dir/eco_routed.spef
 report_slack $report_dir/timing_eco_before.txt "func mode on the routed database before the ECO, extracted parasitics"
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/timing_eco_before.txt
 
@@ -55,8 +48,40 @@ foreach net [$block getNets] {
 
 # repair on extracted parasitics
 # pin swaps and buffer removal change nets of cells that keep their place, which the rerouting below would miss, so both are left out
+# the resizer estimates every net that it creates or changes from its Steiner tree with the corner's RC, because without a source it takes them as bare pins (EST-0027) and leaves a weak buffer on a long wire
 global_route -start_incremental
+est::set_parasitics_src placement
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+
+# extracted misses left by the resizer
+# the Steiner estimate doesn't see a route that global routing took far round a crowded area, so a driver that still breaks a slew or capacitance limit on its extracted wiring gets a buffer halfway between it and its loads
+report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report_dir/eco_electrical_before_split.txt
+set nets {}
+foreach miss [electrical_misses $report_dir/eco_electrical_before_split.txt] {
+    set net [[lindex $miss 1] net]
+    if {$net ne "NULL" && $net ni $nets && ![sta::is_clock [lindex $miss 1]]} { lappend nets $net }
+}
+set split 0
+foreach net $nets {
+    set db_net [sta::sta_to_db_net $net]
+    if {[$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} continue
+    set driver {}
+    set loads {}
+    foreach iterm [$db_net getITerms] {
+        set box [$iterm getBBox]
+        set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        if {[$iterm isOutputSignal]} { set driver $point } else { lappend loads $point }
+    }
+    if {![llength $driver] || ![llength $loads]} continue
+    set x [expr {([lindex $driver 0] + [tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]) / 2}]
+    set y [expr {([lindex $driver 1] + [tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]) / 2}]
+    insert_buffer -net $net -buffer_cell $eco_split_buffer -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_split -net_name eco_split_net
+    puts "eco split: [$db_net getName]"
+    incr split
+}
+puts "eco nets split: $split"
+
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
 
@@ -148,13 +173,14 @@ foreach net [$block getNets] {
     puts "trunk net rerouted: [$net getName]"
 }
 global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_trunk.rpt
+file delete $report_dir/eco_trunk_drc.rpt
 detailed_route -output_drc $report_dir/eco_trunk_drc.rpt -verbose 1
+
+# routing guards
+check_routing $report_dir/eco_trunk_drc.rpt $report_dir/eco_opens.rpt eco_failed
 save_stage eco
 
 # extracted timing after the ECO
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/eco_routed.spef
-read_spef $build_dir/eco_routed.spef
+read_extracted_parasitics $build_dir/eco.odb $build_dir/eco_routed.spef
 report_slack $report_dir/timing_eco.txt "func mode after the ECO, extracted parasitics"
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/timing_eco.txt

@@ -9,16 +9,13 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# the database and the DEF are written before extraction, which drops the router's patches
 save_stage final
 write_def $build_dir/final.def
 
 # extracted timing
+read_extracted_parasitics $build_dir/final.odb $build_dir/final.spef
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+read_corner_parasitics $build_dir/final.spef
 report_slack $report_dir/timing_final.txt "func mode, routed, extracted parasitics"
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report_dir/timing_final.txt

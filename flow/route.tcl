@@ -76,6 +76,7 @@ global_connect
 check_placement -verbose
 
 # detailed route
+file delete $report_dir/route_drc.rpt
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 
 # antennas left by the detailed router, which repair and reroute a few rounds
@@ -83,4 +84,7 @@ for {set round 1} {[check_antennas -report_file $report_dir/route_antennas_$roun
     repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
     detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 }
+
+# routing guards
+check_routing $report_dir/route_drc.rpt $report_dir/route_opens.rpt route_failed
 save_stage route

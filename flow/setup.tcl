@@ -20,6 +20,11 @@ set corner_suffix(slow) {slow_1p08V_125C slow_1p08V_3p0V_125C slow_1p08V_125C}
 set corner_suffix(typ) {typ_1p20V_25C typ_1p2V_3p3V_25C typ_1p20V_25C}
 set corner_suffix(fast) {fast_1p32V_m40C fast_1p32V_3p6V_m40C fast_1p32V_m55C}
 
+# parasitics
+# the extraction rules are nominal, and each corner takes their capacitance scaled as sign-off does (max RC at slow, min RC at fast)
+set extraction_rules $platform_dir/rcx_patterns.rules
+array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
 # synthesis
 set clock_period_ps 10000
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -104,6 +109,7 @@ set antenna_diode sg13g2_antennanp
 set antenna_rounds 3
 set decap_cell sg13g2_decap_8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set eco_split_buffer sg13g2_buf_4
 set eco_setup_margin 0.15
 set eco_hold_margin 0.1
 
@@ -134,12 +140,11 @@ proc read_physical {} {
     foreach master $sram_masters { read_lef [kit_view $master lef slow] }
 }
 
+# corners are always named, so that parasitics can be set for each one
 proc read_timing {{corners {slow}}} {
-    if {[llength $corners] > 1} { define_corners {*}$corners }
+    define_corners {*}$corners
     foreach corner $corners {
-        foreach library [corner_libraries $corner] {
-            if {[llength $corners] > 1} { read_liberty -corner $corner $library } else { read_liberty $library }
-        }
+        foreach library [corner_libraries $corner] { read_liberty -corner $corner $library }
     }
 }
 
@@ -155,11 +160,71 @@ proc save_stage {stage} {
     write_db $build_dir/$stage.odb
 }
 
+# cut resistances of the technology LEF
+proc kit_cut_resistance {} {
+    global tech_lef
+    set handle [open $tech_lef]
+    set layer ""
+    set cut 0
+    set found [dict create]
+    while {[gets $handle line] >= 0} {
+        set words [regexp -all -inline {\S+} $line]
+        switch -- [lindex $words 0] {
+            LAYER {
+                set layer [expr {[llength $words] == 2 ? [lindex $words 1] : ""}]
+                set cut 0
+            }
+            TYPE { set cut [expr {[lindex $words 1] eq "CUT"}] }
+            END { set layer "" }
+            RESISTANCE {
+                if {$layer eq "" || !$cut} continue
+                set ohms [lindex $words 1]
+                if {![string is double -strict $ohms]} { error "$tech_lef: unparsed resistance of $layer" }
+                dict set found $layer $ohms
+            }
+        }
+    }
+    close $handle
+    if {![dict exists $found Via1]} { error "$tech_lef gives no cut resistance" }
+    return $found
+}
+
 proc set_layer_settings {} {
-    global platform_dir min_routing_layer max_routing_layer min_clock_layer layer_adjustment
+    global platform_dir min_routing_layer max_routing_layer min_clock_layer layer_adjustment capacitance_scale
     source $platform_dir/setRC.tcl
-    # the non-leaf clock nets are routed on Metal4 and Metal5, so clock wires are estimated as Metal4 rather than with the platform's mean clock wire
-    set_wire_rc -clock -layer $min_clock_layer
+
+    # the platform's RC file writes a tenth of the kit's via resistance into the database, which extraction would then use, so the kit's values are put back for both
+    set tech [ord::get_db_tech]
+    dict for {layer ohms} [kit_cut_resistance] {
+        if {[[$tech findLayer $layer] getRoutingLevel] == 0 && $layer ne "Cont"} {
+            set_layer_rc -via $layer -resistance [sta::resistance_sta_ui $ohms]
+        }
+        [$tech findLayer $layer] setResistance $ohms
+    }
+
+    # estimated capacitance scaled for each corner
+    set first [sta::find_scene [lindex [sta::scenes] 0]]
+    set signal_resistance [est::wire_signal_resistance $first]
+    set signal_capacitance [est::wire_signal_capacitance $first]
+    foreach corner [sta::scenes] {
+        if {![info exists capacitance_scale($corner)]} { error "no capacitance scale for the corner $corner" }
+        set scale $capacitance_scale($corner)
+        set scene [sta::find_scene $corner]
+        foreach layer [$tech getLayers] {
+            if {[$layer getRoutingLevel] == 0} continue
+            set resistance [est::layer_resistance $layer $scene]
+            set capacitance [est::layer_capacitance $layer $scene]
+            if {$resistance <= 0 || $capacitance <= 0} continue
+            set_layer_rc -corner $corner -layer [$layer getName] \
+                -resistance [sta::resistance_sta_ui [expr {$resistance * 1e-6}]] \
+                -capacitance [sta::capacitance_sta_ui [expr {$capacitance * $scale * 1e-6}]]
+        }
+        set_wire_rc -corner $corner -signal -resistance [sta::resistance_sta_ui [expr {$signal_resistance * 1e-6}]] \
+            -capacitance [sta::capacitance_sta_ui [expr {$signal_capacitance * $scale * 1e-6}]]
+        # the non-leaf clock nets are routed on Metal4 and Metal5, so clock wires are estimated as Metal4 rather than with the platform's mean clock wire
+        set_wire_rc -corner $corner -clock -layer $min_clock_layer
+    }
+
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
     foreach layer [array names layer_adjustment] {
         set_global_routing_layer_adjustment $layer $layer_adjustment($layer)
@@ -234,4 +299,215 @@ proc check_endpoints {report_file} {
         error "[llength $open] unconstrained endpoints, first [lrange $open 0 4] (see $report_file)"
     }
     return $waiting
+}
+
+# extraction of a routed database, read back at every corner
+# extraction rewrites the router's patches in the database that it runs on, which the detailed router then refuses as diagonal wires, so it runs in a session of its own on the written database
+# the SPEF holds nominal capacitance, and each corner reads a copy whose C_UNIT carries its scale
+proc read_extracted_parasitics {database spef} {
+    global extraction_rules thread_count capacitance_scale
+    set script_file [file rootname $spef]_extract.tcl
+    set script [open $script_file w]
+    puts $script "read_db $database"
+    dict for {layer ohms} [kit_cut_resistance] {
+        puts $script "\[\[ord::get_db_tech\] findLayer $layer\] setResistance $ohms"
+    }
+    puts $script "define_process_corner -ext_model_index 0 X"
+    puts $script "extract_parasitics -ext_model_file $extraction_rules"
+    puts $script "write_spef $spef"
+    close $script
+    file delete $spef
+    exec openroad -no_init -no_splash -threads $thread_count -exit $script_file >@ stdout 2>@ stderr
+    if {![file exists $spef]} { error "extraction of $database wrote no $spef" }
+
+    foreach corner [sta::scenes] {
+        set copy [file rootname $spef]_$corner.spef
+        set input [open $spef]
+        set output [open $copy w]
+        set scaled 0
+        while {[gets $input line] >= 0} {
+            if {[regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                puts $output "*C_UNIT [expr {$value * $capacitance_scale($corner)}] $unit"
+                set scaled 1
+                break
+            }
+            puts $output $line
+        }
+        if {!$scaled} { error "$spef has no C_UNIT line" }
+        fcopy $input $output
+        close $input
+        close $output
+    }
+    read_corner_parasitics $spef
+}
+
+# constraints that measure clock arrivals take them from the parasitics read before them, so the parasitics are read ahead of the constraints and again after them
+proc read_corner_parasitics {spef} {
+    foreach corner [sta::scenes] { read_spef -corner $corner [file rootname $spef]_$corner.spef }
+}
+
+# signal nets whose wiring doesn't join all of their pins
+# the router's own connectivity check stops only on wiring that it routes itself, and an incremental route can leave a net it ripped up in pieces, so every net is traced from its shapes
+proc open_nets {} {
+    set block [ord::get_db_block]
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set terms [concat [$net getITerms] [$net getBTerms]]
+        if {[llength $terms] < 2} continue
+
+        # pieces of metal, each with its node: one node for each wire shape or via and one for each pin
+        set rects [dict create]
+        set node 0
+        foreach term $terms {
+            foreach rect [term_rects $term] { dict lappend rects [lindex $rect 0] [list {*}[lrange $rect 1 end] $node] }
+            incr node
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            $paths begin $wire
+            while {[$paths getNextPath $path]} {
+                while {[$paths getNextShape $path_shape]} {
+                    set shape [$path_shape cget -shape]
+                    if {[$shape isVia]} {
+                        set point [$path_shape cget -point]
+                        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+                        foreach rect [via_rects $via] {
+                            lassign $rect layer x0 y0 x1 y1
+                            dict lappend rects $layer [list [expr {$x0 + [$point x]}] [expr {$y0 + [$point y]}] \
+                                [expr {$x1 + [$point x]}] [expr {$y1 + [$point y]}] $node]
+                        }
+                    } else {
+                        dict lappend rects [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] $node]
+                    }
+                    incr node
+                }
+            }
+        }
+
+        # union of touching pieces on each layer
+        array unset parent
+        for {set index 0} {$index < $node} {incr index} { set parent($index) $index }
+        dict for {layer pieces} $rects {
+            set pieces [lsort -integer -index 0 $pieces]
+            set count [llength $pieces]
+            for {set i 0} {$i < $count} {incr i} {
+                lassign [lindex $pieces $i] x0 y0 x1 y1 a
+                for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                    lassign [lindex $pieces $j] u0 v0 u1 v1 b
+                    if {$u0 > $x1} break
+                    if {$v0 > $y1 || $v1 < $y0} continue
+                    while {$parent($a) != $a} { set a $parent($a) }
+                    while {$parent($b) != $b} { set b $parent($b) }
+                    if {$a != $b} { set parent($b) $a }
+                }
+            }
+        }
+
+        # every pin must reach the first one
+        set roots {}
+        for {set index 0} {$index < [llength $terms]} {incr index} {
+            set root $index
+            while {$parent($root) != $root} { set root $parent($root) }
+            lappend roots $root
+        }
+        if {[llength [lsort -unique $roots]] > 1} {
+            set first [lindex $roots 0]
+            set apart {}
+            foreach term $terms root $roots {
+                if {$root == $first} continue
+                lappend apart [expr {[string match *BTerm* $term] ? [$term getName] : "[[$term getInst] getName]/[[$term getMTerm] getName]"}]
+            }
+            lappend found [list [$net getName] $apart]
+        }
+    }
+    return $found
+}
+
+# pin shapes on routing layers, in the database's coordinates
+proc term_rects {term} {
+    set rects {}
+    if {[string match *BTerm* $term]} {
+        foreach pin [$term getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getRoutingLevel] == 0} continue
+                lappend rects [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        return $rects
+    }
+    set transform [[$term getInst] getTransform]
+    foreach pin [[$term getMTerm] getMPins] {
+        foreach box [$pin getGeometry] {
+            set layer [$box getTechLayer]
+            if {$layer eq "NULL" || [$layer getRoutingLevel] == 0} continue
+            set low [odb::new_Point [$box xMin] [$box yMin]]
+            set high [odb::new_Point [$box xMax] [$box yMax]]
+            $transform apply $low
+            $transform apply $high
+            lappend rects [list [$layer getName] [expr {min([$low x], [$high x])}] [expr {min([$low y], [$high y])}] \
+                [expr {max([$low x], [$high x])}] [expr {max([$low y], [$high y])}]]
+        }
+    }
+    return $rects
+}
+
+# metal of a via around its origin
+proc via_rects {via} {
+    global via_metal
+    if {![info exists via_metal($via)]} {
+        set via_metal($via) {}
+        foreach box [$via getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$layer getRoutingLevel] == 0} continue
+            lappend via_metal($via) [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    return $via_metal($via)
+}
+
+# the last detailed route must leave no marker and every signal net whole, else the stage stops and keeps its database aside under another name
+proc check_routing {drc_report opens_report failed_stage} {
+    set failures {}
+    set markers [drt::detailed_route_num_drvs]
+    if {![file exists $drc_report]} {
+        lappend failures "the detailed router wrote no marker report"
+    } else {
+        set handle [open $drc_report]
+        set reported [regexp -all -line {^\s*violation type} [read $handle]]
+        close $handle
+        if {$markers || $reported} { lappend failures "$markers markers after the last detailed route, $reported in $drc_report" }
+    }
+    set opens [open_nets]
+    set handle [open $opens_report w]
+    foreach item $opens { puts $handle "[lindex $item 0]: [join [lindex $item 1] {, }] apart from the rest of the net" }
+    close $handle
+    if {[llength $opens]} { lappend failures "[llength $opens] signal nets open, first [lindex $opens 0 0] (see $opens_report)" }
+    if {[llength $failures]} {
+        save_stage $failed_stage
+        error "routing check: [join $failures {; }]"
+    }
+    puts "routing check: no markers, no open nets"
+}
+
+# slew and capacitance misses of a violator report, as {kind pin slack}, leaving out the pads, whose board load is a listed exception
+proc electrical_misses {file} {
+    set handle [open $file]
+    set kind ""
+    set misses {}
+    while {[gets $handle line] >= 0} {
+        if {[regexp {^max (slew|capacitance)} $line -> kind]} continue
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+(\S+)\s+\(VIOLATED\)} $line -> name slack]} continue
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL" || $pin eq ""} { error "$file: no pin $name" }
+        if {![$pin is_top_level_port] && [[[sta::sta_to_db_inst [$pin instance]] getMaster] isPad]} continue
+        if {[info exists seen($kind,$name)]} continue
+        set seen($kind,$name) 1
+        lappend misses [list $kind $pin $slack]
+    }
+    close $handle
+    return $misses
 }

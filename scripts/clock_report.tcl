@@ -22,12 +22,9 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set spef_file [file rootname $report_file].spef
-    write_spef $spef_file
-    read_spef $spef_file
-    set parasitics "extracted"
+    read_extracted_parasitics $database $spef_file
+    set parasitics "extracted, capacitance scaled for the slow corner as sign-off scales it"
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
