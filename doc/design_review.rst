@@ -335,8 +335,9 @@ cycle), with planted faults to show that the lockstep sees them. It found no fai
        (new or replay).
      - none found
      - none needed
-     - lockstep; the bench does not reach it (one surviving mutant of the input queue's
-       take-back register, listed in the README)
+     - lockstep; bench run ``packer``, whose third dwell closes periods with a new candidate
+       in stage 6 and entries queued behind it (it fails on the take-back register's
+       surviving mutant applied by hand)
    * - P6
      - ``plan_start`` with a candidate or queue entries in flight, outside the protocol.
      - none found
