@@ -41,7 +41,7 @@ What the flow does now
 Result on run full-3's finished database
 ----------------------------------------
 
-The table compares sign-off's figures of run full-3 with the flow's analysis before the change
+This is run corr-1 in the run table. The table compares sign-off's figures of run full-3 with the flow's analysis before the change
 (both corners in one session, one nominal SPEF, constraints of the mode alone) and with
 ``flow/correlate.tcl`` now (one corner per session). Mode ``bist`` gives the same figures as
 ``func`` at every corner in all three analyses. The typical corner was not analysed by the flow
@@ -123,9 +123,9 @@ both met. The flow's constraints keep the forwarded clock outputs out of repair 
 and those ports are judged one corner at a time.
 
 ECO stage on run full-3's routed database
-----------------------------------------
+-----------------------------------------
 
-With the correlated parasitics the ECO stage sees on run full-3's routed database what sign-off
+This is run eco-5 in the run table. With the correlated parasitics the ECO stage sees on run full-3's routed database what sign-off
 saw on the finished one: -0.251 ns on the packer and 15 slew and 7 capacitance misses, where it
 read +0.240 ns and 6 and 2 before. Two faults of the stage itself left the electrical misses in
 place, besides the parasitics.

@@ -75,6 +75,34 @@ without the SRAMs. A dash means the stage was not reached.
      - 0 (router)
      - -
 
+   * - tree-5
+     - ed11b51, packer of 92dba1e
+     - new pad ring and forwarded ``hout_clk``, through detailed routing (flow's figures)
+     - +0.118 (global route)
+     - 0
+     - +0.109
+     - 0
+     - 0 (router)
+     - -
+   * - corr-1
+     - 24dd098 (``flow/correlate.tcl``)
+     - full-3's final database timed with the flow's parasitics, one corner a session
+     - -0.252
+     - -4.04
+     - +0.044
+     - -
+     - -
+     - -
+   * - eco-5
+     - 24dd098 (ECO stage)
+     - ECO on full-3's routed database with the correlated parasitics (flow's figures)
+     - +0.166
+     - 0
+     - +0.047
+     - 0
+     - 0 (router)
+     - -
+
 Records:
 
 - ``place-1.rst``: first placement of the full RTL, cell count and the claim chain
@@ -83,3 +111,7 @@ Records:
 - ``full-1.rst``: the first pass from RTL to GDS and sign-off
 - ``full-2.rst``: the first whole sign-off run from a clean checkout
 - ``full-3.rst``: the whole sign-off run with the ECO stage and the new fill, and run eco-4
+- ``correlation.rst``: the flow's parasitics against sign-off's (run corr-1) and the ECO on
+  full-3's routed database with them (run eco-5)
+- ``ir-hotspots.rst``: drop in the hot spots that the requirements name, the own analysis on
+  the power virus, and the decoder-bank grid

@@ -106,16 +106,16 @@ placed database, and ends with a count of passed and failed steps.
 |---|---|
 | `make place` | synthesis, floorplan, scan flops, power grid, placement, scan stitching and the scan-enable tree |
 | `make gds` | clock tree, routing, the ECO stage, fill, seal ring and `build/rocs_chip/final.gds` |
-| `make signoff` | the whole chain to GDS, `signoff run signoff/rocs_chip.toml --record` and the project's own checks |
+| `make signoff` | the whole chain to GDS, `signoff run signoff/rocs_chip.toml --record` and the project's own checks; `RUN_NAME=...` names the run on the maps |
+| `make handoff` | GDS, LEF abstract, Liberty at three corners, netlists with and without supplies, SPEF at three corners and the SDC of each mode, from the final database, into `build/rocs_chip/handoff/` |
+| `make pinout RUN=...` | regenerates [doc/pinout.rst](doc/pinout.rst) from the final database; a port list that disagrees with the pads must fail |
 | `make check_floorplan` | floorplan and scan targets on the placed design; the bad case must be refused |
-| `make clock_report` | insertion delay and skew of clk from its pad |
+| `make clock_report` | insertion delay and skew of clk from its pad, on parasitics extracted and scaled as sign-off's |
 | `make scan_shift` | a pattern through every scan chain of the final netlist; a cut chain must fail |
 | `make xcheck` | four-state simulation of the RTL: no control output unknown after reset |
-| `make host_output_pin_timing` | host outputs timed against the clk pin (review case S1); fails on this design |
+| `make ir_hotspots` | worst drop in the decoder bank, along the clock trunk and in the packer channel, and the grid's share of Metal5 over the bank |
 | `make ir_map` | static drop maps from sign-off's pin voltages at 1.25 times power-virus power |
-| `make ir_workload` | static drop maps of the sustained workload at 1.25 times its power (an estimate) |
+| `make ir_workload` | static drop maps of the sustained workload at 1.25 times its power (own analysis, an estimate) |
+| `make ir_power_virus_own` | the same own analysis on the power virus, to compare with sign-off's figure |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 | `python3 model/screen_bound.py` | the in-beam bound for the screen goal |
-
-The drop maps of run full-3 are in [doc/](doc/): `ir_power_virus_VDD.png`,
-`ir_power_virus_VSS.png`, `ir_workload_VDD.png` and `ir_workload_VSS.png`.
