@@ -23,162 +23,176 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# decap out of the way
-# the decap cells fill the row gaps, so they are taken out for the repair and put back afterwards wherever no new or moved cell has taken their place
-set decap_spots {}
-foreach inst [$block getInsts] {
-    if {![string match DECAP_* [$inst getName]]} continue
-    lappend decap_spots [list [$inst getName] [$inst getMaster] [$inst getOrient] {*}[$inst getLocation]]
-    odb::dbInst_destroy $inst
-}
-
-# routed state
-set placed_before [dict create]
-foreach inst [$block getInsts] {
-    dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
 proc net_pins {net} {
     return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
-set pins_before [dict create]
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set pins_before [$net getName] [net_pins $net]
-}
 
-# repair on extracted parasitics
-# pin swaps and buffer removal change nets of cells that keep their place, which the rerouting below would miss, so both are left out
-# the resizer estimates every net that it creates or changes from its Steiner tree with the corner's RC, because without a source it takes them as bare pins (EST-0027) and leaves a weak buffer on a long wire
-global_route -start_incremental
-est::set_parasitics_src placement
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
-
-# extracted misses left by the resizer
-# the Steiner estimate doesn't see a route that global routing took far round a crowded area, so a driver that still breaks a slew or capacitance limit on its extracted wiring gets a buffer halfway between it and its loads
-report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report_dir/eco_electrical_before_split.txt
-set nets {}
-foreach miss [electrical_misses $report_dir/eco_electrical_before_split.txt] {
-    set net [[lindex $miss 1] net]
-    if {$net ne "NULL" && $net ni $nets && ![sta::is_clock [lindex $miss 1]]} { lappend nets $net }
-}
-set split 0
-foreach net $nets {
-    set db_net [sta::sta_to_db_net $net]
-    if {[$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} continue
-    set driver {}
-    set loads {}
-    foreach iterm [$db_net getITerms] {
-        set box [$iterm getBBox]
-        set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        if {[$iterm isOutputSignal]} { set driver $point } else { lappend loads $point }
+# repair rounds
+# rerouting the nets that a round touched can lengthen other nets of the same cells, which then miss a capacitance limit that only the extracted wiring shows (three buffer outputs in run full-4), so a second round repairs what the first one's route left
+set eco_rounds 2
+for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
+    if {$eco_round > 1} {
+        read_extracted_parasitics $build_dir/eco.odb $build_dir/eco_routed.spef
+        report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report_dir/eco_electrical_round_$eco_round.txt
+        set misses [electrical_misses $report_dir/eco_electrical_round_$eco_round.txt]
+        puts "eco round $eco_round: [llength $misses] slew or capacitance misses on the extracted wiring"
+        if {![llength $misses]} break
     }
-    if {![llength $driver] || ![llength $loads]} continue
-    set x [expr {([lindex $driver 0] + [tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]) / 2}]
-    set y [expr {([lindex $driver 1] + [tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]) / 2}]
-    insert_buffer -net $net -buffer_cell $eco_split_buffer -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_split -net_name eco_split_net
-    puts "eco split: [$db_net getName]"
-    incr split
-}
-puts "eco nets split: $split"
 
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
-repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
-
-# new and resized cells into free sites
-# every cell that the repair left alone is locked, so the legalizer moves only the new and resized ones
-set changed {}
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $now} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    # decap out of the way
+    # the decap cells fill the row gaps, so they are taken out for the repair and put back afterwards wherever no new or moved cell has taken their place
+    set decap_spots {}
+    foreach inst [$block getInsts] {
+        if {![string match DECAP_* [$inst getName]]} continue
+        lappend decap_spots [list [$inst getName] [$inst getMaster] [$inst getOrient] {*}[$inst getLocation]]
+        odb::dbInst_destroy $inst
     }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-puts "eco cells new or changed: [llength $changed]"
 
-# decap back in the gaps that are still free
-set taken {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-set restored 0
-foreach spot $decap_spots {
-    lassign $spot name master orient x y
-    set x1 [expr {$x + [$master getWidth]}]
-    set y1 [expr {$y + [$master getHeight]}]
-    set free 1
-    foreach box $taken {
-        lassign $box bx0 by0 bx1 by1
-        if {$x < $bx1 && $x1 > $bx0 && $y < $by1 && $y1 > $by0} {
-            set free 0
-            break
+    # routed state
+    set placed_before [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    set pins_before [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins_before [$net getName] [net_pins $net]
+    }
+
+    # repair on extracted parasitics
+    # pin swaps and buffer removal change nets of cells that keep their place, which the rerouting below would miss, so both are left out
+    # the resizer estimates every net that it creates or changes from its Steiner tree with the corner's RC, because without a source it takes them as bare pins (EST-0027) and leaves a weak buffer on a long wire
+    global_route -start_incremental
+    est::set_parasitics_src placement
+    repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+
+    # extracted misses left by the resizer
+    # the Steiner estimate doesn't see a route that global routing took far round a crowded area, so a driver that still breaks a slew or capacitance limit on its extracted wiring gets a buffer halfway between it and its loads
+    report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report_dir/eco_electrical_before_split.txt
+    set nets {}
+    foreach miss [electrical_misses $report_dir/eco_electrical_before_split.txt] {
+        set net [[lindex $miss 1] net]
+        if {$net ne "NULL" && $net ni $nets && ![sta::is_clock [lindex $miss 1]]} { lappend nets $net }
+    }
+    set split 0
+    foreach net $nets {
+        set db_net [sta::sta_to_db_net $net]
+        if {[$db_net isDoNotTouch] || [$db_net getSigType] ne "SIGNAL" || [llength [$db_net getBTerms]]} continue
+        set driver {}
+        set loads {}
+        foreach iterm [$db_net getITerms] {
+            set box [$iterm getBBox]
+            set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            if {[$iterm isOutputSignal]} { set driver $point } else { lappend loads $point }
+        }
+        if {![llength $driver] || ![llength $loads]} continue
+        set x [expr {([lindex $driver 0] + [tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / [llength $loads]) / 2}]
+        set y [expr {([lindex $driver 1] + [tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]) / 2}]
+        insert_buffer -net $net -buffer_cell $eco_split_buffer -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_split -net_name eco_split_net
+        puts "eco split: [$db_net getName]"
+        incr split
+    }
+    puts "eco nets split: $split"
+
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+    repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+
+    # new and resized cells into free sites
+    # every cell that the repair left alone is locked, so the legalizer moves only the new and resized ones
+    set changed {}
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        if {![dict exists $placed_before $name] || [dict get $placed_before $name] ne $now} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
         }
     }
-    if {!$free} continue
-    set decap [odb::dbInst_create $block $master $name]
-    $decap setOrient $orient
-    $decap setLocation $x $y
-    $decap setPlacementStatus PLACED
-    incr restored
-}
-puts "decap cells put back: $restored of [llength $decap_spots]"
-global_connect
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -verbose
+    puts "eco cells new or changed: [llength $changed]"
 
-# wires of every net whose pins changed or whose cells moved are rerouted
-set moved [dict create]
-foreach inst $changed { dict set moved [$inst getName] 1 }
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    set name [$net getName]
-    set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
-    if {!$dirty} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $moved [[$iterm getInst] getName]]} {
-                set dirty 1
+    # decap back in the gaps that are still free
+    set taken {}
+    foreach inst $changed {
+        set box [$inst getBBox]
+        lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set restored 0
+    foreach spot $decap_spots {
+        lassign $spot name master orient x y
+        set x1 [expr {$x + [$master getWidth]}]
+        set y1 [expr {$y + [$master getHeight]}]
+        set free 1
+        foreach box $taken {
+            lassign $box bx0 by0 bx1 by1
+            if {$x < $bx1 && $x1 > $bx0 && $y < $by1 && $y1 > $by0} {
+                set free 0
                 break
             }
         }
+        if {!$free} continue
+        set decap [odb::dbInst_create $block $master $name]
+        $decap setOrient $orient
+        $decap setLocation $x $y
+        $decap setPlacementStatus PLACED
+        incr restored
     }
-    if {$dirty} {
-        odb::dbWire_destroy [$net getWire]
-        incr rerouted
-    }
-}
-puts "nets rerouted: $rerouted"
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+    puts "decap cells put back: $restored of [llength $decap_spots]"
+    global_connect
 
-# detailed route and antennas
-detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-for {set round 1} {[check_antennas -report_file $report_dir/eco_antennas_$round.rpt] && $round <= $antenna_rounds} {incr round} {
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
+    # wires of every net whose pins changed or whose cells moved are rerouted
+    set moved [dict create]
+    foreach inst $changed { dict set moved [$inst getName] 1 }
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        set name [$net getName]
+        set dirty [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+        if {!$dirty} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $moved [[$iterm getInst] getName]]} {
+                    set dirty 1
+                    break
+                }
+            }
+        }
+        if {$dirty} {
+            odb::dbWire_destroy [$net getWire]
+            incr rerouted
+        }
+    }
+    puts "nets rerouted: $rerouted"
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco.rpt
+
+    # detailed route and antennas
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-}
+    for {set round 1} {[check_antennas -report_file $report_dir/eco_antennas_$round.rpt] && $round <= $antenna_rounds} {incr round} {
+        repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
+        detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
+    }
 
-# clock trunk afresh
-# the incremental detailed route also rips up the trunk nets and can leave their double-width wiring open (clock_trunk_1_net in run full-3), so every net with a non-default rule is routed again from scratch
-global_route -start_incremental
-foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    puts "trunk net rerouted: [$net getName]"
-}
-global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_trunk.rpt
-file delete $report_dir/eco_trunk_drc.rpt
-detailed_route -output_drc $report_dir/eco_trunk_drc.rpt -verbose 1
+    # clock trunk afresh
+    # the incremental detailed route also rips up the trunk nets and can leave their double-width wiring open (clock_trunk_1_net in run full-3), so every net with a non-default rule is routed again from scratch
+    global_route -start_incremental
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] eq "NULL" || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        puts "trunk net rerouted: [$net getName]"
+    }
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_trunk.rpt
+    file delete $report_dir/eco_trunk_drc.rpt
+    detailed_route -output_drc $report_dir/eco_trunk_drc.rpt -verbose 1
 
-# routing guards
-check_routing $report_dir/eco_trunk_drc.rpt $report_dir/eco_opens.rpt eco_failed
-save_stage eco
+    # routing guards
+    check_routing $report_dir/eco_trunk_drc.rpt $report_dir/eco_opens.rpt eco_failed
+    save_stage eco
+}
 
 # extracted timing after the ECO
 read_extracted_parasitics $build_dir/eco.odb $build_dir/eco_routed.spef
