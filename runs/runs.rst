@@ -4,7 +4,7 @@ Runs
 Each row is one run that decided something. Timing is at the slow corner (1.08 V, 125 C)
 with 5% derate and 300 ps setup uncertainty, in mode ``func``; from full-1 on, WNS and hold are sign-off's
 (slack at any endpoint, ports included), and TNS is the flow's for full-1 and full-2 and
-sign-off's for full-3. Area is standard-cell area
+sign-off's from full-3 on. Area is standard-cell area
 without the SRAMs. A dash means the stage was not reached.
 
 .. list-table::
@@ -102,6 +102,42 @@ without the SRAMs. A dash means the stage was not reached.
      - 0
      - 0 (router)
      - -
+   * - full-4
+     - 24dd098
+     - whole ``make signoff``, ``make handoff`` and ``make pinout`` from a clean checkout
+     - +0.413
+     - 0
+     - +0.048
+     - 0
+     - 0 (router); 0 deck markers
+     - 1.177
+   * - cross-5
+     - 2c65bfb (configuration)
+     - sign-off's crossings check on full-4's database
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - gatesim-5
+     - de2c580 (bench)
+     - sign-off's bench and gate simulation on full-4's netlists
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - eco-6
+     - 03b62d7 (ECO stage)
+     - ECO stage on full-4's ECO database, flow's figures
+     - +0.229
+     - 0
+     - +0.095
+     - 0
+     - 0 (router)
+     - -
 
 Records:
 
@@ -115,3 +151,5 @@ Records:
   full-3's routed database with them (run eco-5)
 - ``ir-hotspots.rst``: drop in the hot spots that the requirements name, the own analysis on
   the power virus, and the decoder-bank grid
+- ``full-4.rst``: the whole sign-off run with the forwarded host clock, the restructured
+  packer and the correlated parasitics, and runs cross-5, gatesim-5 and eco-6 on its database
