@@ -10,10 +10,10 @@ timing assumes inputs driven by the equivalent of ``sg13g2_buf_4`` and 5 pF on e
 The position, cell and function of each pad are listed in the Pinout document, which names
 the run whose layout it was taken from.
 
-Every measured figure here names the run that produced it. Run full-3 is the last complete
+Every measured figure here names the run that produced it. Run full-4 is the last complete
 run. It did not sign off, and its run record lists the open items. The forwarded host clock
-``hout_clk`` and the scan enable on ``hin_data[8]`` first appear in run full-4, so the
-figures that depend on them are left empty until that run has been made.
+``hout_clk`` and the scan enable on ``hin_data[8]`` first appear in run full-4, which gives
+the host output window and the scan chain lengths below.
 
 Clocks
 ------
@@ -103,19 +103,19 @@ host outputs at that corner, in modes func and bist.
      - Held after the edge, run full-4
    * - slow (1.08 V, 125 C)
      - 5.0 ns
-     -
+     - 6.92 ns
      - 0 ns
-     -
+     - 1.45 ns
    * - typical (1.2 V, 25 C)
      - 5.0 ns
-     -
+     - 7.95 ns
      - 0 ns
-     -
+     - 0.72 ns
    * - fast (1.32 V, -40 C)
      - 5.0 ns
-     -
+     - 8.51 ns
      - 0 ns
-     -
+     - 0.36 ns
 
 ADC port
 --------
@@ -217,17 +217,17 @@ timed with 10 ns of external delay at that rate. The test access port is not sca
      - ``clk``
      - ``hin_data[0]`` to ``hin_data[5]``
      - ``hout_data[0]`` to ``hout_data[5]``, read with ``hout_clk``
-     -
+     - 1,404 each (1,405 in chain 2)
    * - 6
      - ``adc_clk``
      - ``adc_sum[0]``
      - ``tx_data[0]``
-     -
+     - 42
    * - 7
      - ``hin_clk``
      - ``hin_data[6]``
      - ``tx_data[1]``
-     -
+     - 622
 
 Memory BIST
 -----------
@@ -319,29 +319,32 @@ estimate from the activity of the run ``workload``.
    :widths: 60 20 20
 
    * - Power
-     - Run full-3
+     - Run full-4
      - Share
    * - power virus, total
-     - 108.7 mW
+     - 119.8 mW
      - 100%
    * - memories
      - 52.6 mW
-     - 48%
+     - 44%
    * - sequential cells
-     - 30.1 mW
-     - 28%
+     - 31.2 mW
+     - 26%
    * - clock network
-     - 22.0 mW
-     - 20%
+     - 24.8 mW
+     - 21%
    * - pads
-     - 2.6 mW
-     - 2%
+     - 9.7 mW
+     - 8%
    * - combinational cells
      - 1.4 mW
      - 1%
-   * - sustained workload, total (estimate)
-     - 55.5 mW
+   * - sustained workload, core only (estimate)
+     - 59.3 mW
      -
+
+The pads draw 7 mW more than in run full-3, most of it the forwarded ``hout_clk`` driving
+5 pF at 100 MHz.
 
 The core grid is fed from the five VDD and five VSS pads alone. The limit is 2% static drop
 per rail at 1.25 times the power-virus power. Drop is linear in current, so that is 1.6%
@@ -354,40 +357,44 @@ pads' own current is left out.
 
    * - Static drop
      - Limit
-     - VDD, run full-3
-     - VSS, run full-3
-   * - power virus, sign-off (108.7 mW)
+     - VDD, run full-4
+     - VSS, run full-4
+   * - power virus, sign-off (119.8 mW)
      - 1.6%
-     - 0.652% (7.83 mV)
-     - 0.539% (6.47 mV)
+     - 0.921% (11.05 mV)
+     - 0.477% (5.72 mV)
    * - power virus at 1.25 times its power, scaled from sign-off's pin voltages
      - 2%
-     - 0.816%
-     - 0.674%
+     - 1.151%
+     - 0.596%
    * - sustained workload at 1.25 times its power (estimate)
      - 2%
-     - 1.095%
-     - 0.838%
+     - 0.815%
+     - 0.390%
+
+The worst VDD point lies in one row of rails along the south edge of the delay line. The
+decoders' own cells see at most 0.640% and the clock trunk's buffers 0.617% at 1.25 times
+(``make ir_hotspots``).
 
 .. figure:: ir_power_virus_VDD.png
    :width: 48%
 
-   Static drop on VDD at 1.25 times the power-virus power, run full-3
+   Static drop on VDD at 1.25 times the power-virus power, run full-4
 
 .. figure:: ir_power_virus_VSS.png
    :width: 48%
 
-   Static drop on VSS at 1.25 times the power-virus power, run full-3
+   Static drop on VSS at 1.25 times the power-virus power, run full-4
 
 .. figure:: ir_workload_VDD.png
    :width: 48%
 
-   Static drop on VDD at 1.25 times the sustained workload's power, run full-3 (estimate)
+   Static drop on VDD at 1.25 times the sustained workload's power, run full-4 (estimate)
 
 .. figure:: ir_workload_VSS.png
    :width: 48%
 
-   Static drop on VSS at 1.25 times the sustained workload's power, run full-3 (estimate)
+   Static drop on VSS at 1.25 times the sustained workload's power, run full-4 (estimate)
 
 Pin timing
 ----------
@@ -399,7 +406,7 @@ or to the pins of the group. ``rst_n`` and ``trst_n`` are asynchronous and are h
 20 ns maximum delay into their synchronizers. The host output is given by its valid window
 under Host link.
 
-.. list-table:: Worst slack at the pins, run full-3 (ns)
+.. list-table:: Worst slack at the pins, run full-4 (ns)
    :header-rows: 1
    :widths: 22 12 20 10 12 10
 
@@ -412,63 +419,66 @@ under Host link.
    * - ``hin_valid``, ``hin_data``
      - setup
      - 4.5 ns after ``hin_clk``
-     - 1.794
-     - 3.102
-     - 3.820
+     - 2.283
+     - 3.429
+     - 4.051
    * - ``hin_valid``, ``hin_data``
      - hold
      - 0 ns
-     - 0.399
-     - 0.194
-     - 0.056
+     - 0.514
+     - 0.300
+     - 0.157
    * - ``adc_sum``, ``adc_ratio``
      - setup
      - 20 ns after ``adc_clk``
-     - 27.240
-     - 28.218
-     - 28.750
+     - 27.425
+     - 28.316
+     - 28.809
    * - ``adc_sum``, ``adc_ratio``
      - hold
      - 0 ns
-     - 0.442
-     - 0.223
-     - 0.121
+     - 0.414
+     - 0.207
+     - 0.112
    * - ``tx_data``
      - setup
      - 5.5 ns before ``tx_clk``
-     - 1.605
-     - 2.565
-     - 3.095
+     - 1.405
+     - 2.460
+     - 3.033
    * - ``tx_data``
      - hold
      - 0 ns
-     - 1.018
-     - 0.455
-     - 0.190
+     - 1.026
+     - 0.459
+     - 0.192
    * - ``tms``, ``tdi``
      - setup
      - 10 ns after ``tck``
-     - 27.609
-     - 28.427
-     - 28.872
+     - 27.093
+     - 28.094
+     - 28.644
    * - ``tms``, ``tdi``
      - hold
      - 0 ns
-     - 0.427
-     - 0.236
-     - 0.145
+     - 0.413
+     - 0.235
+     - 0.140
    * - ``tdo``
      - setup
      - 10 ns before ``tck``
-     - 3.775
-     - 6.090
-     - 7.248
+     - 3.780
+     - 6.092
+     - 7.249
    * - ``tdo``
      - hold
      - 0 ns
-     - 24.889
-     - 22.777
-     - 21.790
+     - 24.889 (run full-3)
+     - 22.777 (run full-3)
+     - 21.790 (run full-3)
+
+The hold slack of ``tdo`` was not among the paths that run full-4's reports list, so its row
+gives run full-3's figures.
 
 Hand-off views
 --------------

@@ -552,14 +552,19 @@ bist. The valid window at the pins is:
      - Held after the rising edge, run full-4
    * - slow (1.08 V, 125 C)
      - 5.0 ns
-     - to be filled from run full-4
+     - 6.92 ns
      - 0 ns
-     - to be filled from run full-4
+     - 1.45 ns
+   * - typical (1.2 V, 25 C)
+     - 5.0 ns
+     - 7.95 ns
+     - 0 ns
+     - 0.72 ns
    * - fast (1.32 V, -40 C)
      - 5.0 ns
-     - to be filled from run full-4
+     - 8.51 ns
      - 0 ns
-     - to be filled from run full-4
+     - 0.36 ns
 
 A measured figure is the required one plus the worst output setup or hold slack of the 17
 outputs in func and bist at that corner. The slack already carries the clock uncertainty

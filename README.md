@@ -6,86 +6,111 @@ processor over a 16-bit host link, predicts every target of a 1,024-entry target
 dwell, packs the targets in the beam into listening periods whose reply windows do not
 overlap, drives the transmitter with the uplink waveform, and decodes 56-bit and 112-bit
 replies from 20 Msps sum and monopulse-ratio video into reports. It is one flat IHP SG13G2
-chip: 92 pads, ten SRAM macros, three reply decoders and a 100 MHz core.
+chip: 92 pads, nine SRAM macros, three reply decoders and a 100 MHz core.
 
 ![routed layout](doc/layout_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers,
 packets and reports in [doc/interface.rst](doc/interface.rst), and the review of the plan in
-[doc/design_review.rst](doc/design_review.rst). Runs are recorded in [runs/](runs/runs.rst).
+[doc/design_review.rst](doc/design_review.rst), the pads in [doc/pinout.rst](doc/pinout.rst) and the
+integrator's notes in [doc/integration.rst](doc/integration.rst). Runs are recorded in
+[runs/](runs/runs.rst).
 
 ## Status
 
-The chip is **not signed off**. `make signoff` has run from a clean checkout to a sealed and
-filled GDS and through the whole sign-off command and the project's own checks (run full-3,
-[runs/full-3.rst](runs/full-3.rst)). Its verdict is SIGNOFF FAIL, and every miss is listed in
-`signoff/pending` with its figure.
+The chip is **not signed off**, and release 1.0 has not been made. The last whole run, full-4
+([runs/full-4.rst](runs/full-4.rst)), is `make signoff` from a clean clone of 24dd098 to a
+sealed and filled GDS, through the whole sign-off command and the project's own checks,
+followed by `make handoff` and `make pinout`. Sign-off's verdict was SIGNOFF FAIL. Every
+timing check passed (setup +0.413 ns at the slow corner, hold +0.048 ns at the fast corner,
+every port budget, the host output at its pins against `hout_clk`), and so did routing
+without opens, DRC, LVS, IR drop, power, clocks, equivalence and the mutants. What failed:
 
-After run full-3 the ECO stage was changed to route the clock trunk again from scratch
-(050fe93). Run eco-4 tried it on full-3's routed database: sign-off's routing and parasitics
-checks then find the trunk whole, and setup stays at -0.284 ns. No whole run has been made
-with that change yet.
+- gate simulation of the `bist` run on the final netlist, a bench fault: the receiver judged
+  `tx_data` while `test_mode` put a scan chain's end on `tx_data[1]`. Fixed in the bench at
+  de2c580; sign-off's gatesim on full-4's netlists then passed 18 of 18 (run gatesim-5).
+- crossings in mode `shift`, where `hin_data[8]`, now the scan enable, selects between
+  synchronizer stages. Listed in the sign-off configuration at 2c65bfb; sign-off's crossings
+  check on full-4's database then passed 13 of 13 (run cross-5).
+- capacitance on three buffer outputs at the slow corner (worst 348 fF against 300 fF) and
+  one at the typical corner, left by the ECO stage's own reroute. The ECO stage repairs a
+  second round since 03b62d7, which cleared them on full-4's database (run eco-6, the
+  flow's figures, not yet through sign-off). Listed in `signoff/pending`.
+- the top routing layer, where the command counts the bond pads' port shapes as signal
+  wiring although it measures no wire above Metal5 (a `tool:` row in `signoff/pending`;
+  the floorplan check stands in).
+- seven rows of the pending list of run full-3 that full-4 closed, which the command
+  reports as stale. The list now holds the two rows above.
 
-The RTL is frozen at commit 92dba1e. A later RTL change needs a reason from a report, a
-review or a failing test, given in its commit.
+Later commits change the bench, the sign-off configuration, the ECO stage and the
+documents. No whole run has been made at them yet, so the next `make signoff` is the one
+that can give SIGNOFF PASS.
 
-Figures of run full-3: the clone started at fa86e22 and, stopped once at the start of the
-ECO stage, finished at 1bee3cf. The stages before the ECO had the same inputs at both
-commits; the two commits differ in the pending list and the metal fill.
+The RTL was frozen at 92dba1e and changed after the freeze twice, each with its reason: the
+forwarded host clock, its data delay and the scan enable on `hin_data[8]` (review cases CR-1
+to CR-5), and the packer's stage-6 loop (the sign-off slack report of run full-3, review
+cases P1 to P14). The RTL is frozen again at 49c5919.
 
-| Target | Specification | Measured (run full-3) |
+Figures of run full-4 (commit 24dd098); the own scripts ran in the same `make signoff`:
+
+| Target | Specification | Measured (run full-4) |
 |---|---|---|
-| core clock, slow corner, 5% OCV, 300 ps | setup slack 0 or better | -0.252 ns on 42 packer endpoints (slot to reply_first) |
-| hold, every corner and mode | 0 or better | met |
-| host and transmitter ports | budgets of the port table | met (hout setup, tx_data hold) |
-| shift mode (25 MHz) | setup and hold met | met |
-| insertion delay of clk from its pad | 3.5 ns | 2.849 ns (own script) |
-| skew of clk | 0.6 ns | 0.504 ns (own script) |
-| clock slew | 150 ps at the typical corner | met |
-| slew, capacitance, fanout | Liberty limits | 13 slew and 6 capacitance misses at the slow corner |
-| static IR drop at 1.25 times power-virus power | 2% per rail | 0.816% VDD, 0.674% VSS (sign-off: 0.652% and 0.539% at its 108.7 mW) |
-| static IR drop of the workload at 1.25 times its power | 2% per rail | 1.095% VDD, 0.838% VSS (own analysis, an estimate) |
+| core clock, slow corner, 5% OCV, 300 ps | setup slack 0 or better | +0.413 ns (sign-off, func and bist) |
+| hold, every corner and mode | 0 or better | +0.048 ns (fast corner) |
+| host output at the pins against `hout_clk` | 5.0 ns setup, 0 ns hold | slack +1.918 ns setup (slow), +0.357 ns hold (fast) |
+| shift mode (25 MHz) | setup and hold met | +3.780 ns setup, +0.048 ns hold |
+| insertion delay of clk from its pad | 3.5 ns | 3.189 ns (own script) |
+| skew of clk | 0.6 ns | 0.578 ns (own script); port-register skew 0.161 ns (sign-off) |
+| clock slew | 150 ps at the typical corner | 75.7 ps |
+| slew, capacitance, fanout | Liberty limits | capacitance on 3 pins at the slow corner (348 fF against 300 fF) |
+| static IR drop at 1.25 times power-virus power | 2% per rail | 1.151% VDD, 0.596% VSS (sign-off's 0.921% and 0.477% at its 119.8 mW, times 1.25) |
+| static IR drop of the workload at 1.25 times its power | 2% per rail | 0.815% VDD (own analysis, an estimate) |
 | screen of a dwell | 1,100 cycles | 1,087 cycles (bench `workload`, worst dwell) |
-| utilization | 53% at the start | 55.4% after placement |
-| cells | about 31,000 planned, 62,000 locked | 56,927 synthesized at three decoders |
-| die | square, 92 pads | 2,672 um, core 1,956 um |
-| DRC | clean | one Metal5 minimum-area marker, on the open trunk net |
-| LVS | clean | one open: clock_trunk_1_net |
+| utilization | 53% at the start | 53.7% at the start, 58.4% finished |
+| cells | about 31,000 planned, 62,000 locked | 62,177 synthesized at three decoders (56,432 without buffers and ties) |
+| die | 7,139,000 to 7,140,000 um2, 92 pads | 2,672 um square (7,139,584 um2), core 1,968 um |
+| DRC | clean | clean |
+| LVS | clean | clean |
 
 ## Closed and open
 
-Closed on run full-3: lock, design, bench (nine runs), coverage, mutants, gatesim (18 of
-18), size, structure, equivalence of the final netlist with synthesis, the comparison of the
-final netlist with the RTL, crossings, exceptions, constrained, sdc, corners, placement,
-macros, grid, antenna, power, IR drop, hold and port timing in every mode, clock slew, the
-goal of 1,100 screen cycles, and the project's own checks: the floorplan check, clock insertion
-delay and skew, the scan flush through all eight chains and the four-state reset check.
+Closed on run full-4: lock, design, bench (nine runs), coverage, mutants, size, structure,
+equivalence, the comparison of the final netlist with the RTL, placement, macros, grid,
+antenna, power, IR drop, DRC, LVS, parasitics, corners, every slack check in every mode and
+corner, clocks, sdc, constrained, exceptions, the goals (screen cycles and the die area), and
+the project's own checks: the floorplan check, clock insertion delay and skew, the scan flush
+through all eight chains and the four-state reset check. Gate simulation and crossings were
+closed on full-4's database by sign-off's own checks after the fixes above (runs gatesim-5
+and cross-5).
 
 Open, each in `signoff/pending`:
-- setup at the slow corner: -0.252 ns on 42 endpoints of the packer;
-- the clock trunk net clock_trunk_1_net is open after the ECO stage's incremental routing,
-  which the routing, parasitics, LVS and DRC checks all report (one Metal5 minimum-area
-  marker on its stub is the only DRC marker);
-- slew and capacitance on 13 and 6 pins at the slow corner, and one SRAM input at the
-  typical corner;
-- the top routing layer, where the command counts the bond pads as signal wiring (a `tool:`
-  row; the floorplan check stands in);
-- the host output has no forwarded clock (review case S1 in `doc/design_review.rst`): timed
-  against the clk pin, as a host with only a copy of clk sees it, hout misses by 2.218 ns.
+- capacitance on three buffer outputs (run full-4), fixed in the flow and shown by run eco-6
+  only;
+- the top routing layer (`tool:` row).
 
 Known weaknesses:
-- Four mutants survive because no port shows them: three registers whose reset never matters
-  (pad_valid of the host input, seq_read_ready of the predictor, address_q of the BIST
-  engine) and a decoder's record write held off (record_write), whose record is overwritten
-  before it is read.
+- Three mutants survive because no port shows them: two registers whose reset never matters
+  (pad_valid of the host input, seq_read_ready of the predictor) and a decoder's record write
+  held off (record_write). That write lands one word past the last record of the reply in
+  the decoder's own half of its buffer (word 56 after a short reply, 112 after a long one),
+  27 cycles after the last sample and at least 36 cycles before the summary; the assembler
+  reads only words 0 to N-1, and word 56 only after a long reply, which rewrites it first. A
+  bench run with a monitor on every reply-buffer port saw 128 extra writes and none of them
+  read in all nine runs with the mutant in all three decoders. Only report latency, which is
+  not specified, can differ.
 - A second reply is found during an earlier one only when the earlier one's video lies below
   THRESHOLD, so the bench raises THRESHOLD in steps to keep every decoder busy.
 - The workload's IR maps rest on register activity from the RTL bench, propagated by the
-  timer, and on the project's own grid analysis, which reads a larger drop per milliwatt
-  than sign-off's: 1.095% (VDD) at 1.25 times 55.5 mW of workload on run full-3, against
-  sign-off's 0.652% at 108.7 mW of power virus. Its figures are estimates.
-- The ECO stage's own extraction reads the packer's paths about 0.5 ns better than
-  sign-off's, which scales the slow corner's extraction by 1.12.
+  timer, and on the project's own grid analysis, an estimate. On run full-4's database the
+  same analysis of the power virus read 9.40 mV on VDD and 3.99 mV on VSS against sign-off's
+  11.05 and 5.72 mV (0.85 and 0.70 times), because it counts the SRAMs' simulated accesses
+  where sign-off adds an access every cycle ([runs/ir-hotspots.rst](runs/ir-hotspots.rst)).
+- The worst VDD drop of run full-4 (13.8 mV at 1.25 times) lies in one row of rails along
+  the south edge of the delay line, away from the decoders' own cells (7.7 mV).
+- The bench's check of a period close with a candidate in stage 6 reaches the timing that the
+  input queue's take-back register needs once; it kills that register's mutant since 2dd9777.
+- The gate simulation of the bench runs with no cell delays, so the receiver's sampling edge
+  of `hout_clk` rests on sign-off's timing at the pins alone.
 
 ## Use
 
@@ -94,7 +119,7 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 
 and numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with the flow platform in
 `$FLOW_HOME/platforms/ihp-sg13g2`.
 
-Test command (what CI runs, about 11 minutes on 8 threads):
+Test command (what CI runs, about 15 minutes on 4 threads):
 
     bash scripts/ci.sh
 
@@ -119,3 +144,8 @@ placed database, and ends with a count of passed and failed steps.
 | `make ir_power_virus_own` | the same own analysis on the power virus, to compare with sign-off's figure |
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 | `python3 model/screen_bound.py` | the in-beam bound for the screen goal |
+
+The drop maps of run full-4 are in [doc/](doc/): `ir_power_virus_VDD.png`,
+`ir_power_virus_VSS.png` (sign-off's pin voltages at 1.25 times power-virus power) and
+`ir_workload_VDD.png`, `ir_workload_VSS.png` (own analysis of the workload, an estimate),
+each with its scale in mV, its power and the worst point marked.
