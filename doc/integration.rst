@@ -89,33 +89,9 @@ host must accept every word at link rate, because the output has no flow control
 that is cut by a reset of the core domain ends early, and the host must discard a report
 shorter than its length.
 
-Each measured window is the required one plus the worst output setup or hold slack of the 17
-host outputs at that corner, in modes func and bist.
-
-.. list-table:: Host output valid window at the pins, against the rising edge of ``hout_clk``
-   :header-rows: 1
-   :widths: 24 19 19 19 19
-
-   * - Corner
-     - Valid before the edge, required
-     - Valid before the edge, run full-4
-     - Held after the edge, required
-     - Held after the edge, run full-4
-   * - slow (1.08 V, 125 C)
-     - 5.0 ns
-     - 6.92 ns
-     - 0 ns
-     - 1.45 ns
-   * - typical (1.2 V, 25 C)
-     - 5.0 ns
-     - 7.95 ns
-     - 0 ns
-     - 0.72 ns
-   * - fast (1.32 V, -40 C)
-     - 5.0 ns
-     - 8.51 ns
-     - 0 ns
-     - 0.36 ns
+The measured window at each corner, the required one plus the worst output setup or hold
+slack of the 17 host outputs in modes func and bist, is in the `Pin timing <pin_timing.rst>`_
+document, generated from sign-off's timing reports of the run that it names.
 
 ADC port
 --------
@@ -399,86 +375,11 @@ decoders' own cells see at most 0.640% and the clock trunk's buffers 0.617% at 1
 Pin timing
 ----------
 
-The slacks below are sign-off's at each corner in mode func, with extracted parasitics, 5%
-on-chip variation, 0.3 ns of setup and 0.05 ns of hold uncertainty, the board drive and
-load given above, and the budgets of this document. Each is the worst over every path from
-or to the pins of the group. ``rst_n`` and ``trst_n`` are asynchronous and are held only to a
-20 ns maximum delay into their synchronizers. The host output is given by its valid window
-under Host link.
-
-.. list-table:: Worst slack at the pins, run full-4 (ns)
-   :header-rows: 1
-   :widths: 22 12 20 10 12 10
-
-   * - Pins
-     - Check
-     - Budget
-     - slow
-     - typical
-     - fast
-   * - ``hin_valid``, ``hin_data``
-     - setup
-     - 4.5 ns after ``hin_clk``
-     - 2.283
-     - 3.429
-     - 4.051
-   * - ``hin_valid``, ``hin_data``
-     - hold
-     - 0 ns
-     - 0.514
-     - 0.300
-     - 0.157
-   * - ``adc_sum``, ``adc_ratio``
-     - setup
-     - 20 ns after ``adc_clk``
-     - 27.425
-     - 28.316
-     - 28.809
-   * - ``adc_sum``, ``adc_ratio``
-     - hold
-     - 0 ns
-     - 0.414
-     - 0.207
-     - 0.112
-   * - ``tx_data``
-     - setup
-     - 5.5 ns before ``tx_clk``
-     - 1.405
-     - 2.460
-     - 3.033
-   * - ``tx_data``
-     - hold
-     - 0 ns
-     - 1.026
-     - 0.459
-     - 0.192
-   * - ``tms``, ``tdi``
-     - setup
-     - 10 ns after ``tck``
-     - 27.093
-     - 28.094
-     - 28.644
-   * - ``tms``, ``tdi``
-     - hold
-     - 0 ns
-     - 0.413
-     - 0.235
-     - 0.140
-   * - ``tdo``
-     - setup
-     - 10 ns before ``tck``
-     - 3.780
-     - 6.092
-     - 7.249
-   * - ``tdo``
-     - hold
-     - 0 ns
-     - 24.889 (run full-3)
-     - 22.777 (run full-3)
-     - 21.790 (run full-3)
-
-The hold slack of ``tdo`` was not among the paths that run full-4's reports list, so its row
-gives run full-3's figures.
+The worst setup and hold slack of every pin group at each corner in mode func, with the
+budgets of this document, is in the `Pin timing <pin_timing.rst>`_ document. ``make
+pin_timing RUN=... COMMIT=...`` writes it from sign-off's timing reports of a whole run, and
+it names that run and its commit. ``rst_n`` and ``trst_n`` are asynchronous and are held only
+to a 20 ns maximum delay into their synchronizers.
 
 Hand-off views
 --------------

@@ -6,7 +6,7 @@ HANDOFF_VIEWS := rocs_chip.gds rocs_chip.lef rocs_chip.v rocs_chip_pg.v \
 HANDOFF_CONSTRAINTS ?= constraints
 export HANDOFF_CONSTRAINTS
 
-.PHONY: handoff pinout
+.PHONY: handoff pinout pin_timing
 
 # the views are taken from the final database as it stands, which the rule never rebuilds, so that they match the database that was signed off
 handoff:
@@ -38,4 +38,21 @@ pinout:
 	    echo "pinout accepted the bad case in tests/cases/pinout_bad"; exit 1; \
 	else \
 	    grep FAIL $(BUILD)/logs/pinout_bad.log; echo "bad case refused as it must be"; \
+	fi
+
+# doc/pin_timing.rst from sign-off's timing reports of a whole run; a report with a slack that does not parse must fail
+# RUN and COMMIT name the run and the commit it built, for example make pin_timing RUN=full-5 COMMIT=00377b6
+PIN_TIMING_REPORTS ?= $(SIGNOFF_OUT)/timing
+PIN_TIMING_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+pin_timing:
+	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "FAIL pin_timing: give the run and its commit, as in make pin_timing RUN=full-5 COMMIT=00377b6"; exit 1; }
+	python3 scripts/pin_timing.py --timing $(PIN_TIMING_REPORTS) --run $(RUN) --commit $(COMMIT) --out doc/pin_timing.rst
+	@rm -rf $(BUILD)/pin_timing_bad
+	@for mode in func bist; do for corner in $(PIN_TIMING_CORNERS); do \
+	    mkdir -p $(BUILD)/pin_timing_bad/$$mode/$$corner; cp tests/cases/pin_timing_bad/sta.tsv $(BUILD)/pin_timing_bad/$$mode/$$corner/; done; done
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@if python3 scripts/pin_timing.py --timing $(BUILD)/pin_timing_bad --run bad --commit bad --out $(BUILD)/reports/pin_timing_bad.rst > $(BUILD)/logs/pin_timing_bad.log 2>&1; then \
+	    echo "pin_timing accepted the bad case in tests/cases/pin_timing_bad"; exit 1; \
+	else \
+	    grep FAIL $(BUILD)/logs/pin_timing_bad.log; echo "bad case refused as it must be"; \
 	fi

@@ -12,8 +12,9 @@ chip: 92 pads, nine SRAM macros, three reply decoders and a 100 MHz core.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, registers,
 packets and reports in [doc/interface.rst](doc/interface.rst), and the review of the plan in
-[doc/design_review.rst](doc/design_review.rst), the pads in [doc/pinout.rst](doc/pinout.rst) and the
-integrator's notes in [doc/integration.rst](doc/integration.rst). Runs are recorded in
+[doc/design_review.rst](doc/design_review.rst), the pads in [doc/pinout.rst](doc/pinout.rst), the pin timing in
+[doc/pin_timing.rst](doc/pin_timing.rst) and the integrator's notes in
+[doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/runs.rst).
 
 ## Status
@@ -134,6 +135,7 @@ placed database, and ends with a count of passed and failed steps.
 | `make signoff` | the whole chain to GDS, `signoff run signoff/rocs_chip.toml --record` and the project's own checks; `RUN_NAME=...` names the run on the maps |
 | `make handoff` | GDS, LEF abstract, Liberty at three corners, netlists with and without supplies, SPEF at three corners and the SDC of each mode, from the final database, into `build/rocs_chip/handoff/` |
 | `make pinout RUN=...` | regenerates [doc/pinout.rst](doc/pinout.rst) from the final database; a port list that disagrees with the pads must fail |
+| `make pin_timing RUN=... COMMIT=...` | regenerates [doc/pin_timing.rst](doc/pin_timing.rst), the worst slack of every pin group at each corner and the host output window, from sign-off's timing reports of a whole run; a report that does not parse must fail |
 | `make check_floorplan` | floorplan and scan targets on the placed design; the bad case must be refused |
 | `make clock_report` | insertion delay and skew of clk from its pad, on parasitics extracted and scaled as sign-off's |
 | `make scan_shift` | a pattern through every scan chain of the final netlist; a cut chain must fail |
