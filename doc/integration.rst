@@ -10,10 +10,10 @@ timing assumes inputs driven by the equivalent of ``sg13g2_buf_4`` and 5 pF on e
 The position, cell and function of each pad are listed in the Pinout document, which names
 the run whose layout it was taken from.
 
-Every measured figure here names the run that produced it. Run full-4 is the last complete
-run. It did not sign off, and its run record lists the open items. The forwarded host clock
-``hout_clk`` and the scan enable on ``hin_data[8]`` first appear in run full-4, which gives
-the host output window and the scan chain lengths below.
+Every measured figure here names the run that produced it. Run full-5 built release 1.0 from
+a clean checkout. Its sign-off verdict was OPEN, with every check passed except one that
+counts the bond pads as signal wiring (a fault of the sign-off command), so the chip is not
+signed off. The run record lists the figures and the checks that ran.
 
 Clocks
 ------
@@ -188,7 +188,7 @@ timed with 10 ns of external delay at that rate. The test access port is not sca
      - Clock
      - Scan in
      - Scan out
-     - Flops, run full-4
+     - Flops, run full-5
    * - 0 to 5
      - ``clk``
      - ``hin_data[0]`` to ``hin_data[5]``
@@ -209,7 +209,7 @@ Memory BIST
 -----------
 
 The test access port follows IEEE 1149.1 with a 4-bit instruction register that captures
-0001. BIST runs March C- on all ten memories at once through their BIST ports at 100 MHz, so
+0001. BIST runs March C- on all nine memories at once through their BIST ports at 100 MHz, so
 ``clk`` must run.
 
 .. list-table::
@@ -295,7 +295,7 @@ estimate from the activity of the run ``workload``.
    :widths: 60 20 20
 
    * - Power
-     - Run full-4
+     - Run full-5
      - Share
    * - power virus, total
      - 119.8 mW
@@ -333,44 +333,44 @@ pads' own current is left out.
 
    * - Static drop
      - Limit
-     - VDD, run full-4
-     - VSS, run full-4
+     - VDD, run full-5
+     - VSS, run full-5
    * - power virus, sign-off (119.8 mW)
      - 1.6%
      - 0.921% (11.05 mV)
-     - 0.477% (5.72 mV)
+     - 0.478% (5.73 mV)
    * - power virus at 1.25 times its power, scaled from sign-off's pin voltages
      - 2%
      - 1.151%
-     - 0.596%
+     - 0.597%
    * - sustained workload at 1.25 times its power (estimate)
      - 2%
      - 0.815%
-     - 0.390%
+     - 0.391%
 
 The worst VDD point lies in one row of rails along the south edge of the delay line. The
-decoders' own cells see at most 0.640% and the clock trunk's buffers 0.617% at 1.25 times
+decoders' own cells see at most 0.640% and the clock trunk's buffers 0.616% at 1.25 times
 (``make ir_hotspots``).
 
 .. figure:: ir_power_virus_VDD.png
    :width: 48%
 
-   Static drop on VDD at 1.25 times the power-virus power, run full-4
+   Static drop on VDD at 1.25 times the power-virus power, run full-5
 
 .. figure:: ir_power_virus_VSS.png
    :width: 48%
 
-   Static drop on VSS at 1.25 times the power-virus power, run full-4
+   Static drop on VSS at 1.25 times the power-virus power, run full-5
 
 .. figure:: ir_workload_VDD.png
    :width: 48%
 
-   Static drop on VDD at 1.25 times the sustained workload's power, run full-4 (estimate)
+   Static drop on VDD at 1.25 times the sustained workload's power, run full-5 (estimate)
 
 .. figure:: ir_workload_VSS.png
    :width: 48%
 
-   Static drop on VSS at 1.25 times the sustained workload's power, run full-4 (estimate)
+   Static drop on VSS at 1.25 times the sustained workload's power, run full-5 (estimate)
 
 Pin timing
 ----------
@@ -389,7 +389,9 @@ with a manifest of their sizes and SHA-256 sums (``MANIFEST.txt``). It takes the
 it stands and never rebuilds it. The Liberty models are written one corner per session with
 only that corner's Liberty and parasitics loaded, because with several corners in one
 session a forwarded clock mixes their latencies and the fast view gets the slow
-clock-to-output.
+clock-to-output. The board's driving cell of mode func is left out of the models, because the
+model writer would count its delay into every input arc, and the integrator's own driver
+takes its place.
 
 .. list-table::
    :header-rows: 1

@@ -547,9 +547,9 @@ bist. The valid window at the pins is:
 
    * - Corner
      - Valid before the rising edge, required
-     - Valid before the rising edge, run full-4
+     - Valid before the rising edge, run full-5
      - Held after the rising edge, required
-     - Held after the rising edge, run full-4
+     - Held after the rising edge, run full-5
    * - slow (1.08 V, 125 C)
      - 5.0 ns
      - 6.92 ns
@@ -637,6 +637,6 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001
 A start clears done and pass. At the end of a run done is set, and pass is set only when the
 run was not aborted and no memory failed. ``trst_n`` clears the whole status.
 
-Memory BIST runs March C- on all ten memories at once through their BIST ports at 100 MHz.
+Memory BIST runs March C- on all nine memories at once through their BIST ports at 100 MHz.
 While it runs the functional domains are held in reset: ``hout`` and ``tx_data`` are idle
 and host words are ignored. Memory contents are undefined afterwards.

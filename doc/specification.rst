@@ -9,8 +9,8 @@ listening periods whose reply windows do not overlap, sends the uplink waveform 
 transmitter, and decodes 56-bit and 112-bit replies from 20 Msps sum and monopulse-ratio
 video into reports for the host.
 
-It is one flat chip in IHP SG13G2: a ring of 92 pads around a single core with ten SRAM
-macros, about 31,000 cells, clocked at 100 MHz. The ports, registers, packet and report
+It is one flat chip in IHP SG13G2: a ring of 92 pads around a single core with nine SRAM
+macros and three reply decoders, clocked at 100 MHz. The ports, registers, packet and report
 formats are given in the interface specification. This document gives the structure,
 clocking, floorplan, power grid and the budgets that the implementation is held to.
 
@@ -52,7 +52,7 @@ Data flow
        assembly into the report queue and host output
    * - test
      - ``rocs_tap``, ``rocs_mbist``
-     - IEEE 1149.1 TAP and one March C- engine for the ten macros
+     - IEEE 1149.1 TAP and one March C- engine for the nine macros
 
 The core ``rocs_core`` holds the units, the memories and the reset synchronizers. The chip
 ``rocs_chip`` adds the pad ring, the forwarding buffer of ``hout_clk``, the delay cells of the
@@ -492,7 +492,7 @@ and it serves the chains of all three functional domains.
      - ``hin_data[6]``
      - ``tx_data[1]``, through a test-mode multiplexer in the chip
 
-Memory BIST runs March C- on all ten macros at once through their BIST ports at 100 MHz,
+Memory BIST runs March C- on all nine macros at once through their BIST ports at 100 MHz,
 started and read through the TAP. The engine holds the functional domains in reset for the
 whole run and keeps 16-cycle guards around every change of the BIST enable, so every macro
 enable is low in the cycle before and after each change.
@@ -532,4 +532,4 @@ not from the RTL.
    * - ``adc_fast``, ``adc_slow``
      - the ADC clock 500 ppm fast and slow
    * - ``bist``
-     - BIST started in mid-traffic on all ten macros, clean restart, IDCODE and BYPASS
+     - BIST started in mid-traffic on all nine macros, clean restart, IDCODE and BYPASS

@@ -138,6 +138,16 @@ without the SRAMs. A dash means the stage was not reached.
      - 0
      - 0 (router)
      - -
+   * - full-5
+     - 00377b6
+     - release 1.0: whole ``make signoff``, ``make handoff`` and ``make pinout`` from a clean
+       checkout; SIGNOFF OPEN on the ``tool:`` row alone
+     - +0.413
+     - 0
+     - +0.095
+     - 0
+     - 0 (router); 0 deck markers
+     - 1.178
 
 Records:
 
@@ -153,3 +163,4 @@ Records:
   the power virus, and the decoder-bank grid
 - ``full-4.rst``: the whole sign-off run with the forwarded host clock, the restructured
   packer and the correlated parasitics, and runs cross-5, gatesim-5 and eco-6 on its database
+- ``full-5.rst``: release 1.0, the whole sign-off run with the ECO's second repair round

@@ -17,57 +17,49 @@ packets and reports in [doc/interface.rst](doc/interface.rst), and the review of
 [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/runs.rst).
 
-## Status
+## Release 1.0
 
-The chip is **not signed off**, and release 1.0 has not been made. The last whole run, full-4
-([runs/full-4.rst](runs/full-4.rst)), is `make signoff` from a clean clone of 24dd098 to a
-sealed and filled GDS, through the whole sign-off command and the project's own checks,
-followed by `make handoff` and `make pinout`. Sign-off's verdict was SIGNOFF FAIL. Every
-timing check passed (setup +0.413 ns at the slow corner, hold +0.048 ns at the fast corner,
-every port budget, the host output at its pins against `hout_clk`), and so did routing
-without opens, DRC, LVS, IR drop, power, clocks, equivalence and the mutants. What failed:
+Release 1.0 is commit 00377b6. Run full-5 ([runs/full-5.rst](runs/full-5.rst)) built it with
+`make signoff` from a clean clone on 8 threads, to a sealed and filled GDS, through the whole
+sign-off command and the project's own checks, followed by `make handoff` and `make pinout`.
+The commits after it add the record of that run, the pin timing document and its generator,
+and change no file that builds the chip.
 
-- gate simulation of the `bist` run on the final netlist, a bench fault: the receiver judged
-  `tx_data` while `test_mode` put a scan chain's end on `tx_data[1]`. Fixed in the bench at
-  de2c580; sign-off's gatesim on full-4's netlists then passed 18 of 18 (run gatesim-5).
-- crossings in mode `shift`, where `hin_data[8]`, now the scan enable, selects between
-  synchronizer stages. Listed in the sign-off configuration at 2c65bfb; sign-off's crossings
-  check on full-4's database then passed 13 of 13 (run cross-5).
-- capacitance on three buffer outputs at the slow corner (worst 348 fF against 300 fF) and
-  one at the typical corner, left by the ECO stage's own reroute. The ECO stage repairs a
-  second round since 03b62d7, which cleared them on full-4's database (run eco-6, the
-  flow's figures, not yet through sign-off). Listed in `signoff/pending`.
-- the top routing layer, where the command counts the bond pads' port shapes as signal
-  wiring although it measures no wire above Metal5 (a `tool:` row in `signoff/pending`;
-  the floorplan check stands in).
-- seven rows of the pending list of run full-3 that full-4 closed, which the command
-  reports as stale. The list now holds the two rows above.
+The chip is **not signed off**. Sign-off's verdict was SIGNOFF OPEN: 28 groups passed, and
+the one open item is a pending row that records a fault of the command:
 
-Later commits change the bench, the sign-off configuration, the ECO stage and the
-documents. No whole run has been made at them yet, so the next `make signoff` is the one
-that can give SIGNOFF PASS.
+| Pending row | Figure (run full-5) | Cause |
+|---|---|---|
+| `rocs_chip:routing:top_layer` | "70 nets above Metal5: adc_clk on TopMetal2 at 105.000 1336.000 um ...", while the same check measures 0.0 um of wire on TopMetal1 and TopMetal2 | `tool:` the check counts the bond-pad port shapes of the 70 signal pads as signal wiring. A chip bonded through the kit's bond pad cell cannot avoid them. The floorplan check stands in ("signal wiring: nothing above Metal5", "port layers: Metal1 to Metal5, or on a bond pad") and passed. |
+
+Every timing check passed in every mode and corner (setup +0.413 ns at the slow corner, hold
++0.095 ns at the fast corner, the host output at its pins against `hout_clk`), and so did
+slew, capacitance and fanout, clocks, routing without opens, DRC, LVS, IR drop, power,
+crossings, gate simulation, equivalence and the mutants. The hand-off views build from the
+final database (`make handoff`), and the pads and pin timing are in
+[doc/pinout.rst](doc/pinout.rst) and [doc/pin_timing.rst](doc/pin_timing.rst).
 
 The RTL was frozen at 92dba1e and changed after the freeze twice, each with its reason: the
 forwarded host clock, its data delay and the scan enable on `hin_data[8]` (review cases CR-1
 to CR-5), and the packer's stage-6 loop (the sign-off slack report of run full-3, review
 cases P1 to P14). The RTL is frozen again at 49c5919.
 
-Figures of run full-4 (commit 24dd098); the own scripts ran in the same `make signoff`:
+Figures of run full-5 (commit 00377b6); the own scripts ran in the same `make signoff`:
 
-| Target | Specification | Measured (run full-4) |
+| Target | Specification | Measured (run full-5) |
 |---|---|---|
 | core clock, slow corner, 5% OCV, 300 ps | setup slack 0 or better | +0.413 ns (sign-off, func and bist) |
-| hold, every corner and mode | 0 or better | +0.048 ns (fast corner) |
+| hold, every corner and mode | 0 or better | +0.095 ns (fast corner) |
 | host output at the pins against `hout_clk` | 5.0 ns setup, 0 ns hold | slack +1.918 ns setup (slow), +0.357 ns hold (fast) |
-| shift mode (25 MHz) | setup and hold met | +3.780 ns setup, +0.048 ns hold |
-| insertion delay of clk from its pad | 3.5 ns | 3.189 ns (own script) |
+| shift mode (25 MHz) | setup and hold met | +3.780 ns setup, +0.095 ns hold |
+| insertion delay of clk from its pad | 3.5 ns | 3.190 ns (own script) |
 | skew of clk | 0.6 ns | 0.578 ns (own script); port-register skew 0.161 ns (sign-off) |
-| clock slew | 150 ps at the typical corner | 75.7 ps |
-| slew, capacitance, fanout | Liberty limits | capacitance on 3 pins at the slow corner (348 fF against 300 fF) |
-| static IR drop at 1.25 times power-virus power | 2% per rail | 1.151% VDD, 0.596% VSS (sign-off's 0.921% and 0.477% at its 119.8 mW, times 1.25) |
-| static IR drop of the workload at 1.25 times its power | 2% per rail | 0.815% VDD (own analysis, an estimate) |
+| clock slew | 150 ps at the typical corner | 75.8 ps |
+| slew, capacitance, fanout | Liberty limits | met in every mode and corner |
+| static IR drop at 1.25 times power-virus power | 2% per rail | 1.151% VDD, 0.597% VSS (sign-off's 0.921% and 0.478% at its 119.8 mW, times 1.25) |
+| static IR drop of the workload at 1.25 times its power | 2% per rail | 0.815% VDD, 0.391% VSS (own analysis, an estimate) |
 | screen of a dwell | 1,100 cycles | 1,087 cycles (bench `workload`, worst dwell) |
-| utilization | 53% at the start | 53.7% at the start, 58.4% finished |
+| utilization | 53% at the start | 53.7% at the start, 58.5% finished |
 | cells | about 31,000 planned, 62,000 locked | 62,177 synthesized at three decoders (56,432 without buffers and ties) |
 | die | 7,139,000 to 7,140,000 um2, 92 pads | 2,672 um square (7,139,584 um2), core 1,968 um |
 | DRC | clean | clean |
@@ -75,19 +67,15 @@ Figures of run full-4 (commit 24dd098); the own scripts ran in the same `make si
 
 ## Closed and open
 
-Closed on run full-4: lock, design, bench (nine runs), coverage, mutants, size, structure,
-equivalence, the comparison of the final netlist with the RTL, placement, macros, grid,
-antenna, power, IR drop, DRC, LVS, parasitics, corners, every slack check in every mode and
-corner, clocks, sdc, constrained, exceptions, the goals (screen cycles and the die area), and
-the project's own checks: the floorplan check, clock insertion delay and skew, the scan flush
-through all eight chains and the four-state reset check. Gate simulation and crossings were
-closed on full-4's database by sign-off's own checks after the fixes above (runs gatesim-5
-and cross-5).
+Closed on run full-5: lock, design, bench (nine runs), coverage, mutants, size, structure,
+equivalence, the comparison of the final netlist with the RTL, crossings, gate simulation of
+the synthesized and final netlists, placement, macros, grid, antenna, power, IR drop, DRC,
+LVS, parasitics, corners, every slack check in every mode and corner, clocks, electrical,
+sdc, constrained, exceptions, the goals (screen cycles and the die area), and the project's
+own checks: the floorplan check, clock insertion delay and skew, the scan flush and capture
+through all eight chains and the four-state reset check.
 
-Open, each in `signoff/pending`:
-- capacitance on three buffer outputs (run full-4), fixed in the flow and shown by run eco-6
-  only;
-- the top routing layer (`tool:` row).
+Open, in `signoff/pending`: the top routing layer (the `tool:` row above).
 
 Known weaknesses:
 - Three mutants survive because no port shows them: two registers whose reset never matters
@@ -102,16 +90,23 @@ Known weaknesses:
 - A second reply is found during an earlier one only when the earlier one's video lies below
   THRESHOLD, so the bench raises THRESHOLD in steps to keep every decoder busy.
 - The workload's IR maps rest on register activity from the RTL bench, propagated by the
-  timer, and on the project's own grid analysis, an estimate. On run full-4's database the
+  timer, and on the project's own grid analysis, an estimate. On run full-5's database the
   same analysis of the power virus read 9.40 mV on VDD and 3.99 mV on VSS against sign-off's
-  11.05 and 5.72 mV (0.85 and 0.70 times), because it counts the SRAMs' simulated accesses
+  11.05 and 5.73 mV (0.85 and 0.70 times), because it counts the SRAMs' simulated accesses
   where sign-off adds an access every cycle ([runs/ir-hotspots.rst](runs/ir-hotspots.rst)).
-- The worst VDD drop of run full-4 (13.8 mV at 1.25 times) lies in one row of rails along
+- The worst VDD drop of run full-5 (13.8 mV at 1.25 times) lies in one row of rails along
   the south edge of the delay line, away from the decoders' own cells (7.7 mV).
 - The bench's check of a period close with a candidate in stage 6 reaches the timing that the
   input queue's take-back register needs once; it kills that register's mutant since 2dd9777.
 - The gate simulation of the bench runs with no cell delays, so the receiver's sampling edge
   of `hout_clk` rests on sign-off's timing at the pins alone.
+- Skew of clk is 0.578 ns against its limit of 0.6 ns, a margin of 22 ps, with 1,778
+  balance buffers that lift the ungated leaves to the latest gated decoder branch.
+- Sign-off's comparison of the final netlist with the RTL ran with `test_mode` at 0, and 2 of
+  its 29,492 compare points (`range_step[23]` and `range_step[24]` of the predictor) rest on
+  20,000 random cycles rather than a proof (run full-5).
+- The pin timing document takes, for each input, only the endpoints whose worst path starts
+  at the pin, so a path from a pin that is not the worst into its register is not shown.
 
 ## Use
 
@@ -147,7 +142,7 @@ placed database, and ends with a count of passed and failed steps.
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 | `python3 model/screen_bound.py` | the in-beam bound for the screen goal |
 
-The drop maps of run full-4 are in [doc/](doc/): `ir_power_virus_VDD.png`,
+The drop maps of run full-5 are in [doc/](doc/): `ir_power_virus_VDD.png`,
 `ir_power_virus_VSS.png` (sign-off's pin voltages at 1.25 times power-virus power) and
 `ir_workload_VDD.png`, `ir_workload_VSS.png` (own analysis of the workload, an estimate),
 each with its scale in mV, its power and the worst point marked.
