@@ -23,7 +23,8 @@ Release 1.0 is commit 00377b6. Run full-5 ([runs/full-5.rst](runs/full-5.rst)) b
 `make signoff` from a clean clone on 8 threads, to a sealed and filled GDS, through the whole
 sign-off command and the project's own checks, followed by `make handoff` and `make pinout`.
 The commits after it add the record of that run, the pin timing document and its generator,
-and change no file that builds the chip.
+and bring the documents up to that run. They change no file that builds the chip, and in the
+sign-off configuration only the pending row's reason, which now names run full-5.
 
 The chip is **not signed off**. Sign-off's verdict was SIGNOFF OPEN: 28 groups passed, and
 the one open item is a pending row that records a fault of the command:
