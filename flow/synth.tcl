@@ -19,6 +19,12 @@ yosys proc
 memory_collect
 memory_map
 
+# registers kept apart
+# synthesis would merge registers that always hold the same value (a Gray pointer's top bit and its
+# binary twin, the decoders' write enables) under one name of its choosing, which the comparison of
+# the final netlist with the RTL must then pair by proof. Each register keeps its own flop and name
+setattr -set keep 1 t:$*dff*
+
 # generic synthesis, hierarchy kept
 # state machines keep their RTL encoding, so that the state flops pair by name with the RTL's registers
 synth -top $design_name -nofsm

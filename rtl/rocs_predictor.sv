@@ -86,7 +86,7 @@ module rocs_predictor (
 
     // only the whole samples and the low azimuth bits of the products are kept
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [32:0]  range_product;
+    logic [30:0]  range_product;
     logic [23:0]  azimuth_product;
     /* verilator lint_on UNUSEDSIGNAL */
     logic         product_target;
@@ -94,7 +94,8 @@ module rocs_predictor (
     logic         product_uf5;
     logic [15:0]  product_range;
     logic [15:0]  product_offset;
-    logic [24:0]  range_step;
+    logic         range_negative;
+    logic [23:0]  range_step;
     logic [15:0]  azimuth_step;
 
     logic [25:0]  range_sum;
@@ -236,7 +237,10 @@ module rocs_predictor (
     end
 
     // rate products
-    assign range_product = $signed(elapsed_range_rate) * $signed({1'b0, elapsed});
+    // a signed rate times an elapsed time fits in 32 bits, so the product's bit 31 is its sign.
+    // The sign is formed from the operands, which keeps it out of the multiplier array
+    assign range_product = 31'($signed(elapsed_range_rate) * $signed({1'b0, elapsed}));
+    assign range_negative = elapsed_range_rate[15] & (elapsed != 16'd0);
     assign azimuth_product = 24'($signed(elapsed_azimuth_rate) * $signed({1'b0, elapsed}));
 
     always_ff @(posedge screen_clk or negedge rst_n) begin
@@ -246,7 +250,7 @@ module rocs_predictor (
             product_uf5 <= 1'b0;
             product_range <= 16'd0;
             product_offset <= 16'd0;
-            range_step <= 25'd0;
+            range_step <= 24'd0;
             azimuth_step <= 16'd0;
         end else begin
             product_target <= elapsed_target;
@@ -254,13 +258,13 @@ module rocs_predictor (
             product_uf5 <= elapsed_uf5;
             product_range <= elapsed_range;
             product_offset <= azimuth_offset;
-            range_step <= range_product[32:8];
+            range_step <= {range_negative, range_product[30:8]};
             azimuth_step <= azimuth_product[23:8];
         end
     end
 
     // predicted range and azimuth
-    assign range_sum = {10'd0, product_range} + {range_step[24], range_step};
+    assign range_sum = {10'd0, product_range} + {{2{range_step[23]}}, range_step};
 
     always_ff @(posedge screen_clk or negedge rst_n) begin
         if (!rst_n) begin

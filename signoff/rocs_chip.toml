@@ -105,14 +105,14 @@ reason = "the last flops of the adc_clk and hin_clk chains drive tx_data[0] and 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_hostif.u_input.drop_count_gray[*]_reg", "u_core.u_hostif.u_input.write_pointer_gray[*]_reg", "u_core.u_hostif.u_parser.read_pointer_gray[*]_reg", "u_core.u_mbist.abort_acknowledge_reg", "u_core.u_mbist.done_reg", "u_core.u_mbist.fail[*]_reg", "u_core.u_mbist.pass_reg", "u_core.u_mbist.running_reg", "u_core.u_mbist.start_acknowledge_reg", "u_core.u_sfe.dl_a_addr[7]_reg", "u_core.u_sfe.write_pointer_gray[*]_reg", "u_core.u_tap.bist_abort_toggle_reg", "u_core.u_tap.bist_start_toggle_reg"]
-reason = "Gray pointers and the drop count change one bit at a time; BIST start and abort are toggles with acknowledge; BIST status is static while the TAP reads it; synthesis merges the top bit of the delay-line write address with the same bit of its Gray pointer"
+from = ["u_core.u_hostif.u_input.drop_count_gray[*]_reg", "u_core.u_hostif.u_input.write_pointer_gray[*]_reg", "u_core.u_hostif.u_parser.read_pointer_gray[*]_reg", "u_core.u_mbist.abort_acknowledge_reg", "u_core.u_mbist.done_reg", "u_core.u_mbist.fail[*]_reg", "u_core.u_mbist.pass_reg", "u_core.u_mbist.running_reg", "u_core.u_mbist.start_acknowledge_reg", "u_core.u_sfe.write_pointer_gray[*]_reg", "u_core.u_tap.bist_abort_toggle_reg", "u_core.u_tap.bist_start_toggle_reg"]
+reason = "Gray pointers and the drop count change one bit at a time; BIST start and abort are toggles with acknowledge; BIST status is static while the TAP reads it"
 
 # in shift mode the scan enable selects each synchronizer stage's scan input, between the stages
 [[crossing]]
 scheme = "synchroniser"
 modes = ["shift"]
-from = ["u_core.u_hostif.u_input.drop_count_gray[*]_reg", "u_core.u_hostif.u_input.write_pointer_gray[*]_reg", "u_core.u_hostif.u_parser.read_pointer_gray[*]_reg", "u_core.u_mbist.abort_acknowledge_reg", "u_core.u_mbist.done_reg", "u_core.u_mbist.fail[*]_reg", "u_core.u_mbist.pass_reg", "u_core.u_mbist.running_reg", "u_core.u_mbist.start_acknowledge_reg", "u_core.u_sfe.dl_a_addr[7]_reg", "u_core.u_sfe.write_pointer_gray[*]_reg", "u_core.u_tap.bist_abort_toggle_reg", "u_core.u_tap.bist_start_toggle_reg"]
+from = ["u_core.u_hostif.u_input.drop_count_gray[*]_reg", "u_core.u_hostif.u_input.write_pointer_gray[*]_reg", "u_core.u_hostif.u_parser.read_pointer_gray[*]_reg", "u_core.u_mbist.abort_acknowledge_reg", "u_core.u_mbist.done_reg", "u_core.u_mbist.fail[*]_reg", "u_core.u_mbist.pass_reg", "u_core.u_mbist.running_reg", "u_core.u_mbist.start_acknowledge_reg", "u_core.u_sfe.write_pointer_gray[*]_reg", "u_core.u_tap.bist_abort_toggle_reg", "u_core.u_tap.bist_start_toggle_reg"]
 gated_by = ["hin_data[8]"]
 reason = "hin_data[8] is the scan enable in test mode and picks the scan input of every stage; it is steady while the clocks run, and outside test mode the gate holds the enable low"
 

@@ -1,3 +1,5 @@
+import shutil
+import subprocess
 import sys
 from dataclasses import replace
 from pathlib import Path
@@ -294,3 +296,42 @@ def test_screen_event_costs():
     del spread[3]
     decisions, _ = screen_decisions({**spread, 10: (10000, 11320)})
     assert decisions[-1] == (18, 10, "commit")
+
+
+# the bench's cases are locked as committed, and the model must still write them exactly
+LOCKED_CASES = ("adc", "packer", "power_virus", "replies", "workload")
+
+
+def differing_case_files(written, committed):
+    differing = []
+    for name in LOCKED_CASES:
+        written_files = {path.name: path for path in (written / name).iterdir()}
+        committed_files = {path.name: path for path in (committed / name).iterdir()}
+        for file_name in sorted(set(written_files) | set(committed_files)):
+            if file_name not in written_files or file_name not in committed_files:
+                differing.append(f"{name}/{file_name}")
+            elif written_files[file_name].read_bytes() != committed_files[file_name].read_bytes():
+                differing.append(f"{name}/{file_name}")
+    return differing
+
+
+def regenerated_cases(tmp_path):
+    root = Path(__file__).resolve().parent.parent
+    shutil.copytree(root / "model", tmp_path / "model")
+    subprocess.run([sys.executable, str(tmp_path / "model" / "make_cases.py")], check=True,
+                   capture_output=True)
+    return tmp_path / "tests" / "cases", root / "tests" / "cases"
+
+
+def test_cases_regenerate_exactly(tmp_path):
+    written, committed = regenerated_cases(tmp_path)
+    assert differing_case_files(written, committed) == []
+
+
+def test_case_comparison_sees_one_changed_byte(tmp_path):
+    written, committed = regenerated_cases(tmp_path)
+    target = sorted((written / "packer").iterdir())[0]
+    data = bytearray(target.read_bytes())
+    data[-2] ^= 1
+    target.write_bytes(bytes(data))
+    assert differing_case_files(written, committed) == [f"packer/{target.name}"]
