@@ -12,7 +12,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES PLANNED_CELL_AREA
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff clock_report clock_report_bad check_floorplan scan_shift xcheck ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff clock_report clock_report_bad check_floorplan scan_shift xcheck lockstep ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
 all: place
 
 # a stamp file is rewritten only when the hash of what it covers changes, so stages follow content and not dates
@@ -135,6 +135,11 @@ scan_shift: $(BUILD)/final.odb
 xcheck:
 	python3 scripts/xcheck.py
 	python3 scripts/xcheck.py --bad tests/cases/xcheck_bad/hout_valid_without_reset.patch
+
+# the packer in lockstep with its version before the stage-6 change, each planted fault must show at the ports
+lockstep:
+	scripts/lockstep.sh
+	scripts/lockstep.sh --four-state
 
 # every level from a clean checkout, then the sign-off command, which records its figures in runs/signoff.csv, and the project's own checks
 SIGNOFF_OUT := $(BUILD)/signoff

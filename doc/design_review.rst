@@ -294,10 +294,21 @@ Packer loop restructured for timing
 
 The stage-6 compares of the next candidate are formed a cycle early, once for each outcome
 of the current decision (see the specification, Packer pipeline). A separate reading of the
-change against the requirements, the plan and the specification worked the cases below
-cycle by cycle through the new RTL, beside the previous packer on identical inputs in a
-lockstep simulation of 3,800 seeds of 200,000 cycles (ports and decisions compared every
-cycle), with planted faults to show that the lockstep sees them. It found no failing case.
+change against the requirements, the plan and the specification worked the cases below cycle
+by cycle through the new RTL and found no failing case.
+
+The lockstep testbench (``tests/lockstep_tb.sv``, run by ``scripts/lockstep.sh``) drives the
+packer and its version before the change (``tests/rocs_packer_previous.sv``) with identical
+constrained-random candidates from a model of the predictor that keeps to the credit, the
+reserved cycle and the range drop, and compares every output port in every cycle. Seeds take
+turns among four window patterns (random, range order, a coarse grid of ranges, short reply
+delays), restarts in mid-dwell and register writes, and registers without reset start from
+random values. A seed fails on the first difference, and also when it completes no dwell or
+commits nothing. The script then applies each planted fault in ``tests/cases/lockstep`` to a
+copy of the packer and fails unless the lockstep shows it at the ports. CI runs 16 seeds of
+200,000 cycles and a four-state mode of 8 seeds in Icarus (``make lockstep``). The long mode
+(``scripts/lockstep.sh --seeds 3800 --cycles 200000``) passed 3,800 seeds and caught all
+eleven faults in 473 s on 4 jobs, on the packer as it stands since commit 49c5919.
 
 .. list-table::
    :header-rows: 1
@@ -313,7 +324,7 @@ cycle), with planted faults to show that the lockstep sees them. It found no fai
        cycle before.
      - none found
      - none needed
-     - lockstep; bench runs ``packer`` and ``workload``
+     - lockstep, fault ``newest_window_reply``; bench runs ``packer`` and ``workload``
    * - P2
      - A commit, a transmit hit (jump), a commit.
      - none found
@@ -323,37 +334,38 @@ cycle), with planted faults to show that the lockstep sees them. It found no fai
      - A jump with a candidate loaded at once, or in the cycle after the jump.
      - none found
      - none needed
-     - lockstep
+     - lockstep, fault ``jump_source``
    * - P4
      - A hold between commits (write stall, held candidate keeping its sums), and a hold right
        after a commit.
      - none found
      - none needed
-     - lockstep
+     - lockstep, fault ``held_sums``
    * - P5
      - A period close with a candidate in stage 6, sent back to the head of its own queue
        (new or replay).
      - none found
      - none needed
-     - lockstep; bench run ``packer``, whose third dwell closes periods with a new candidate
-       in stage 6 and entries queued behind it (it fails on the take-back register's
-       surviving mutant applied by hand)
+     - lockstep, faults ``input_takeback_front`` and ``replay_takeback_front``; bench run
+       ``packer``, whose third dwell closes periods with a new candidate in stage 6 and entries
+       queued behind it (it fails on the take-back register's surviving mutant applied by hand)
    * - P6
      - ``plan_start`` with a candidate or queue entries in flight, outside the protocol.
      - none found
      - none needed
-     - lockstep with restarts in mid-dwell
+     - lockstep with restarts in mid-dwell on half the seeds, faults ``restart_step_transmit``
+       and ``restart_hold_transmit``
    * - P7
      - The 16th window and the close that follows.
      - none found
      - none needed
-     - lockstep, windows in range order
+     - lockstep, windows in range order on a quarter of the seeds
    * - P8
      - A replay taken while the previous cycle's deferral is pushed, and a push into an empty
        or one-entry deferred list.
      - none found
      - none needed
-     - lockstep
+     - lockstep, fault ``replay_push_bypass``
    * - P9
      - The deferred list full when a replay is taken, full-list drops, a close that sends a
        replay back while a deferral is pushed.
@@ -365,19 +377,23 @@ cycle), with planted faults to show that the lockstep sees them. It found no fai
        entries plus an arrival at a close.
      - none found
      - none needed
-     - lockstep
+     - lockstep, fault ``input_arrival_bypass``. Seven entries and an arrival at a close with
+       the candidate sent back would need a ninth entry in the eight-entry queue, so that last
+       case lies outside the protocol and the lockstep never reaches it
    * - P11
      - A transmit interval that meets the window placed in the cycle before (short reply
        delay).
      - none found
      - none needed
-     - lockstep
+     - lockstep with short reply delays, fault ``newest_window_transmit``
    * - P12
      - No unknown decision after reset, although the new result and source registers take
        no reset.
      - none found
      - none needed
-     - four-state lockstep in Icarus; ``make xcheck``
+     - lockstep from random start values and its four-state mode in Icarus
+       (``scripts/lockstep.sh --four-state``, where fault ``write_word_reset`` shows as an
+       unknown port); ``make xcheck``
    * - P13
      - Two parts of the new logic could not change the outcome within the protocol: the
        slot select at the start of the transmit interval, and the restart clear of the
@@ -386,7 +402,8 @@ cycle), with planted faults to show that the lockstep sees them. It found no fai
      - The start select was removed (the stretch from ``slot`` to ``slot_step`` has just been
        found free after a commit). The restart clear stays, because without it a
        ``plan_start`` in mid-dwell, outside the protocol, changed the decisions.
-     - lockstep, 24 seeds after the change, half of them with restarts in mid-dwell
+     - lockstep with restarts in mid-dwell, fault ``restart_step_transmit``; the removed start
+       select, put back as a patch, showed no difference in 16 seeds
    * - P14
      - All nine bench runs, new packer against the previous one.
      - none found

@@ -1,0 +1,549 @@
+// the packer as it stood before commit 49c5919, kept as the lockstep reference
+module rocs_packer_previous (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic        cand_valid,
+    input  logic [9:0]  cand_index,
+    input  logic        cand_long,
+    input  logic        cand_uf5,
+    input  logic [16:0] cand_start,
+    input  logic [16:0] cand_end,
+    output logic        cand_credit,
+
+    input  logic        plan_start,
+    input  logic        screen_done,
+    output logic        plan_ready,
+    output logic [4:0]  plan_period_count,
+    output logic [79:0] plan_entry_counts,
+
+    // steering of the plan write port is done outside this unit
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic        fill_select,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic        pw_men,
+    output logic        pw_wen,
+    output logic [8:0]  pw_addr,
+    output logic [31:0] pw_din,
+
+    input  logic [15:0] period_samples,
+    input  logic [15:0] tx_limit,
+
+    output logic [15:0] screen_cycles,
+    output logic [15:0] in_beam_count,
+    output logic [15:0] commit_count,
+    output logic [15:0] deferred_drops,
+    output logic [15:0] plan_full_drops,
+    output logic [4:0]  periods_used,
+    output logic        dwell_done
+);
+
+    localparam logic [16:0] SLOT_SAMPLES = 17'd395;
+
+    typedef struct packed {
+        logic [9:0]  index;
+        logic        long_reply;
+        logic        uf5;
+        logic [16:0] window_start;
+        logic [16:0] window_end;
+    } candidate_t;
+
+    // reply length plus both margins stays below 4096 samples, so a deferred window is kept as start and length
+    typedef struct packed {
+        logic [9:0]  index;
+        logic        long_reply;
+        logic        uf5;
+        logic [16:0] window_start;
+        logic [11:0] window_length;
+    } deferred_t;
+
+    typedef struct packed {
+        logic [3:0]  period;
+        logic [3:0]  entry;
+        logic [15:0] slot;
+        logic        uf5;
+        logic        long_reply;
+        logic [9:0]  index;
+        logic [15:0] reply_first;
+        logic [15:0] reply_last;
+    } plan_entry_t;
+
+    candidate_t  incoming;
+    candidate_t  input_queue [8];
+    logic [2:0]  input_head;
+    logic [2:0]  input_tail;
+    logic [3:0]  input_count;
+    logic        accept;
+    logic        new_ready;
+    candidate_t  new_head;
+
+    deferred_t   deferred_queue [32];
+    deferred_t   replay_head;
+    logic [4:0]  deferred_head;
+    logic [4:0]  deferred_tail;
+    logic [5:0]  deferred_count;
+    logic [5:0]  replay_count;
+    logic        deferred_push;
+    logic        deferred_full_drop;
+
+    candidate_t  current;
+    candidate_t  current_next;
+    candidate_t  replay_candidate;
+    logic        current_valid;
+    logic        current_replay;
+    logic        consume;
+    logic        load_current;
+    logic        take_replay;
+    logic        take_new;
+    logic        unread_new;
+    logic        unread_replay;
+
+    logic        dwell_active;
+    logic        plan_full;
+    logic        screen_ended;
+    logic        screen_drained;
+    logic        close_period;
+    logic        plan_complete;
+
+    logic [3:0]  period;
+    logic [4:0]  placed_count;
+    logic [16:0] slot;
+    logic [17:0] slot_step;
+    logic [17:0] reply_first;
+    logic [17:0] reply_last;
+    logic        sums_ready;
+    logic        close_pending;
+    logic        select_restart;
+    logic        select_jump;
+    logic        select_step;
+    logic        select_hold;
+    logic [17:0] step_first;
+    logic [17:0] step_last;
+    logic [17:0] hold_first;
+    logic [17:0] hold_last;
+    logic [16:0] window_start [16];
+    logic [16:0] window_end [16];
+
+    logic [15:0] placed;
+    logic [15:0] transmit_meets;
+    logic [15:0] reply_meets;
+    logic [16:0] hit_end;
+    logic        transmit_hit;
+    logic        reply_hit;
+    logic        beyond;
+    logic        decide;
+    logic        commit;
+    logic        defer;
+    logic        write_stall;
+
+    logic        retire_commit;
+    logic        retire_defer;
+    candidate_t  retire_candidate;
+    logic [3:0]  retire_period;
+    logic [3:0]  retire_entry;
+    logic [15:0] retire_slot;
+    logic [15:0] retire_first;
+    logic [15:0] retire_last;
+
+    plan_entry_t write_queue [2];
+    logic        write_head;
+    logic        write_tail;
+    logic [1:0]  write_count;
+    logic        write_word;
+    logic        write_pop;
+    plan_entry_t write_entry;
+    logic        plan_write;
+
+    logic [15:0] cycle_count;
+    logic [10:0] in_beam_total;
+    logic [10:0] commit_total;
+    logic [10:0] deferred_drop_total;
+    logic [10:0] plan_full_drop_total;
+    logic [4:0]  entry_counts [16];
+
+    // candidate sources
+    assign incoming = {cand_index, cand_long, cand_uf5, cand_start, cand_end};
+
+    assign accept = cand_valid & dwell_active;
+    assign new_ready = (input_count != 4'd0) | accept;
+    assign new_head = (input_count != 4'd0) ? input_queue[input_head] : incoming;
+
+    // the predictor counts on an empty queue to cover its reads in flight
+    assign cand_credit = (input_count == 4'd0);
+
+    // period control
+    assign screen_drained = screen_ended & ~cand_valid & (input_count == 4'd0) & ~current_valid & (replay_count == 6'd0);
+
+    assign close_period = dwell_active & ~plan_full & (close_pending | (screen_drained & (deferred_count != 6'd0)));
+
+    assign plan_complete = dwell_active & screen_drained & (deferred_count == 6'd0)
+                         & ~retire_defer & ~retire_commit & (write_count == 2'd0);
+
+    assign write_stall = write_count[1] | (write_count[0] & retire_commit);
+
+    assign decide = dwell_active & ~plan_full & current_valid & sums_ready & ~close_period & ~write_stall;
+
+    assign consume = decide | (plan_full & current_valid);
+
+    assign load_current = dwell_active & ~close_period & (~current_valid | consume);
+    assign take_replay = load_current & (replay_count != 6'd0);
+    assign take_new = load_current & (replay_count == 6'd0) & new_ready;
+
+    // a candidate already taken in when its period closes goes back to the head of its own queue
+    assign unread_new = close_period & current_valid & ~current_replay;
+    assign unread_replay = close_period & current_valid & current_replay;
+
+    // compare against placed windows
+    for (genvar i = 0; i < 16; i++) begin : gen_window
+        assign placed[i] = (placed_count > 5'(i));
+        assign transmit_meets[i] = placed[i] & (slot < window_end[i]) & ({1'b0, window_start[i]} < slot_step);
+        assign reply_meets[i] = placed[i] & (reply_first < {1'b0, window_end[i]}) & ({1'b0, window_start[i]} < reply_last);
+    end
+
+    assign transmit_hit = |transmit_meets;
+    assign reply_hit = |reply_meets;
+    assign beyond = (reply_last > {2'b00, period_samples});
+
+    // placed windows never overlap and each is longer than a transmit interval, so at most one window is hit
+    always_comb begin
+        hit_end = 17'd0;
+        for (int i = 0; i < 16; i++) begin
+            hit_end = hit_end | ({17{transmit_meets[i]}} & window_end[i]);
+        end
+    end
+
+    assign commit = decide & ~transmit_hit & ~reply_hit & ~beyond;
+    assign defer = decide & ~commit;
+
+    // dwell state
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dwell_active <= 1'b0;
+            plan_full <= 1'b0;
+            screen_ended <= 1'b0;
+            plan_ready <= 1'b0;
+        end else begin
+            plan_ready <= plan_complete;
+
+            if (plan_start) begin
+                dwell_active <= 1'b1;
+                plan_full <= 1'b0;
+                screen_ended <= 1'b0;
+            end else begin
+                if (plan_complete) begin
+                    dwell_active <= 1'b0;
+                end
+
+                if (close_period & (period == 4'd15)) begin
+                    plan_full <= 1'b1;
+                end
+
+                if (screen_done & dwell_active) begin
+                    screen_ended <= 1'b1;
+                end
+            end
+        end
+    end
+
+    assign dwell_done = plan_ready;
+
+    // stage 6 loop
+    // the sums for the next candidate are formed for every outcome and the decision only picks one, written as and-or
+    // so that synthesis does not share one adder behind a multiplexer on the decision
+    // a transmit hit costs the next cycle, in which the sums and the limit check are rebuilt
+    assign select_restart = plan_start | close_period;
+    assign select_jump = decide & transmit_hit;
+    assign select_step = commit;
+    assign select_hold = ~select_restart & ~select_jump & ~select_step;
+
+    assign step_first = slot_step + {1'b0, current_next.window_start};
+    assign step_last = slot_step + {1'b0, current_next.window_end};
+    assign hold_first = {1'b0, slot} + {1'b0, current_next.window_start};
+    assign hold_last = {1'b0, slot} + {1'b0, current_next.window_end};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot <= 17'd0;
+            slot_step <= 18'd0;
+            reply_first <= 18'd0;
+            reply_last <= 18'd0;
+            sums_ready <= 1'b0;
+            close_pending <= 1'b0;
+        end else begin
+            slot <= ({17{select_jump}} & hit_end)
+                  | ({17{select_step}} & slot_step[16:0])
+                  | ({17{select_hold}} & slot);
+
+            slot_step <= ({18{select_restart}} & {1'b0, SLOT_SAMPLES})
+                       | ({18{select_step}} & (slot_step + {1'b0, SLOT_SAMPLES}))
+                       | ({18{select_hold}} & ({1'b0, slot} + {1'b0, SLOT_SAMPLES}));
+
+            reply_first <= ({18{select_restart}} & {1'b0, current_next.window_start})
+                         | ({18{select_step}} & step_first)
+                         | ({18{select_hold}} & hold_first);
+
+            reply_last <= ({18{select_restart}} & {1'b0, current_next.window_end})
+                        | ({18{select_step}} & step_last)
+                        | ({18{select_hold}} & hold_last);
+
+            sums_ready <= ~select_jump;
+
+            close_pending <= (select_step & ((placed_count == 5'd15) | (slot_step > {2'b00, tx_limit})))
+                           | (select_hold & (slot > {1'b0, tx_limit}));
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            period <= 4'd0;
+            placed_count <= 5'd0;
+        end else if (plan_start) begin
+            period <= 4'd0;
+            placed_count <= 5'd0;
+        end else if (close_period) begin
+            period <= period + {3'd0, (period != 4'd15)};
+            placed_count <= 5'd0;
+        end else if (commit) begin
+            placed_count <= placed_count + 5'd1;
+        end
+    end
+
+    // window n is loaded every cycle and counts as placed once placed_count passes it, so the decision drives no enable here
+    for (genvar i = 0; i < 16; i++) begin : gen_window_load
+        always_ff @(posedge clk) begin
+            if (placed_count == 5'(i)) begin
+                window_start[i] <= reply_first[16:0];
+                window_end[i] <= reply_last[16:0];
+            end
+        end
+    end
+
+    // stage 6 input register
+    assign replay_candidate = {
+        replay_head.index,
+        replay_head.long_reply,
+        replay_head.uf5,
+        replay_head.window_start,
+        17'(replay_head.window_start + {5'd0, replay_head.window_length})
+    };
+
+    assign current_next = take_replay ? replay_candidate : (take_new ? new_head : current);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            current <= '0;
+            current_valid <= 1'b0;
+            current_replay <= 1'b0;
+        end else begin
+            current <= current_next;
+
+            if (plan_start) begin
+                current_valid <= 1'b0;
+                current_replay <= 1'b0;
+            end else if (take_replay | take_new) begin
+                current_valid <= 1'b1;
+                current_replay <= take_replay;
+            end else if (consume | close_period) begin
+                current_valid <= 1'b0;
+            end
+        end
+    end
+
+    // input queue
+    always_ff @(posedge clk) begin
+        if (accept) begin
+            input_queue[input_tail] <= incoming;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_head <= 3'd0;
+            input_tail <= 3'd0;
+            input_count <= 4'd0;
+        end else if (plan_start) begin
+            input_head <= 3'd0;
+            input_tail <= 3'd0;
+            input_count <= 4'd0;
+        end else begin
+            input_tail <= input_tail + {2'd0, accept};
+            input_head <= input_head + {2'd0, take_new} - {2'd0, unread_new};
+            input_count <= input_count + {3'd0, accept} - {3'd0, take_new} + {3'd0, unread_new};
+        end
+    end
+
+    // deferred list
+    assign deferred_push = retire_defer & (deferred_count != 6'd32);
+    assign deferred_full_drop = retire_defer & (deferred_count == 6'd32);
+
+    always_ff @(posedge clk) begin
+        if (deferred_push) begin
+            deferred_queue[deferred_tail] <= {
+                retire_candidate.index,
+                retire_candidate.long_reply,
+                retire_candidate.uf5,
+                retire_candidate.window_start,
+                12'(retire_candidate.window_end - retire_candidate.window_start)
+            };
+        end
+    end
+
+    assign replay_head = deferred_queue[deferred_head];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            deferred_head <= 5'd0;
+            deferred_tail <= 5'd0;
+            deferred_count <= 6'd0;
+            replay_count <= 6'd0;
+        end else if (plan_start) begin
+            deferred_head <= 5'd0;
+            deferred_tail <= 5'd0;
+            deferred_count <= 6'd0;
+            replay_count <= 6'd0;
+        end else begin
+            deferred_tail <= deferred_tail + {4'd0, deferred_push};
+            deferred_head <= deferred_head + {4'd0, take_replay} - {4'd0, unread_replay};
+            deferred_count <= deferred_count + {5'd0, deferred_push} - {5'd0, take_replay} + {5'd0, unread_replay};
+
+            // every entry present when the period closes is offered again
+            if (close_period) begin
+                replay_count <= deferred_count + {5'd0, deferred_push} + {5'd0, unread_replay};
+            end else begin
+                replay_count <= replay_count - {5'd0, take_replay};
+            end
+        end
+    end
+
+    // stage 7 retire
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            retire_commit <= 1'b0;
+            retire_defer <= 1'b0;
+            retire_candidate <= '0;
+            retire_period <= 4'd0;
+            retire_entry <= 4'd0;
+            retire_slot <= 16'd0;
+            retire_first <= 16'd0;
+            retire_last <= 16'd0;
+        end else begin
+            retire_commit <= commit;
+            retire_defer <= defer;
+            retire_candidate <= current;
+            retire_period <= period;
+            retire_entry <= placed_count[3:0];
+            retire_slot <= slot[15:0];
+            retire_first <= reply_first[15:0];
+            retire_last <= reply_last[15:0];
+        end
+    end
+
+    // plan write queue, two words an entry
+    always_ff @(posedge clk) begin
+        if (retire_commit) begin
+            write_queue[write_tail] <= {
+                retire_period,
+                retire_entry,
+                retire_slot,
+                retire_candidate.uf5,
+                retire_candidate.long_reply,
+                retire_candidate.index,
+                retire_first,
+                retire_last
+            };
+        end
+    end
+
+    assign write_entry = write_queue[write_head];
+    assign write_pop = (write_count != 2'd0) & write_word;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_head <= 1'b0;
+            write_tail <= 1'b0;
+            write_count <= 2'd0;
+            write_word <= 1'b0;
+            plan_write <= 1'b0;
+            pw_addr <= 9'd0;
+            pw_din <= 32'd0;
+        end else begin
+            write_tail <= write_tail ^ retire_commit;
+            write_head <= write_head ^ write_pop;
+            write_count <= write_count + {1'b0, retire_commit} - {1'b0, write_pop};
+            plan_write <= (write_count != 2'd0);
+
+            if (write_count != 2'd0) begin
+                write_word <= ~write_word;
+                pw_addr <= {write_entry.period, write_entry.entry, write_word};
+                if (write_word) begin
+                    pw_din <= {write_entry.reply_last, write_entry.reply_first};
+                end else begin
+                    pw_din <= {write_entry.slot, 1'b1, write_entry.uf5, write_entry.long_reply, 3'd0, write_entry.index};
+                end
+            end
+        end
+    end
+
+    assign pw_men = plan_write;
+    assign pw_wen = plan_write;
+
+    // dwell status
+    // one dwell sees at most 1024 candidates, so the candidate counts need 11 bits
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cycle_count <= 16'd0;
+            screen_cycles <= 16'd0;
+            in_beam_total <= 11'd0;
+            commit_total <= 11'd0;
+            deferred_drop_total <= 11'd0;
+            plan_full_drop_total <= 11'd0;
+        end else if (plan_start) begin
+            cycle_count <= 16'd0;
+            screen_cycles <= 16'd0;
+            in_beam_total <= 11'd0;
+            commit_total <= 11'd0;
+            deferred_drop_total <= 11'd0;
+            plan_full_drop_total <= 11'd0;
+        end else begin
+            cycle_count <= cycle_count + {15'd0, dwell_active};
+            in_beam_total <= in_beam_total + {10'd0, accept};
+            commit_total <= commit_total + {10'd0, retire_commit};
+            deferred_drop_total <= deferred_drop_total + {10'd0, deferred_full_drop};
+            plan_full_drop_total <= plan_full_drop_total + {10'd0, plan_full & current_valid};
+
+            // the retire stage runs one cycle behind the decision, which cycle_count already lags by one
+            if (retire_commit) begin
+                screen_cycles <= cycle_count;
+            end
+        end
+    end
+
+    assign in_beam_count = {5'd0, in_beam_total};
+    assign commit_count = {5'd0, commit_total};
+    assign deferred_drops = {5'd0, deferred_drop_total};
+    assign plan_full_drops = {5'd0, plan_full_drop_total};
+
+    // entries per period
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < 16; i++) begin
+                entry_counts[i] <= 5'd0;
+            end
+        end else if (plan_start) begin
+            for (int i = 0; i < 16; i++) begin
+                entry_counts[i] <= 5'd0;
+            end
+        end else if (retire_commit) begin
+            entry_counts[retire_period] <= {1'b0, retire_entry} + 5'd1;
+        end
+    end
+
+    for (genvar i = 0; i < 16; i++) begin : gen_entry_count
+        assign plan_entry_counts[5 * i +: 5] = entry_counts[i];
+    end
+
+    // an empty dwell still reports one period
+    assign plan_period_count = plan_full ? 5'd16 : {1'b0, period} + {4'd0, (placed_count != 5'd0) | (period == 4'd0)};
+    assign periods_used = plan_period_count;
+
+endmodule
