@@ -28,15 +28,19 @@ proc net_pins {net} {
 }
 
 # repair rounds
-# rerouting the nets that a round touched can lengthen other nets of the same cells, which then miss a capacitance limit that only the extracted wiring shows (three buffer outputs in run full-4), so a second round repairs what the first one's route left
-set eco_rounds 2
+# rerouting the nets that a round touched can lengthen other nets of the same cells, which then miss a capacitance limit that only the extracted wiring shows (three buffer outputs in run full-4), so a further round repairs what the previous one's route left
+# a buffer that a round puts on a net it reads as short can end on a long detour and slow a path by a nanosecond (fanout27265 in run full-6, 211 fF on a buf_1, setup -0.424 ns), so a setup or hold miss on the extracted wiring also calls a further round
+set eco_rounds 3
 for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     if {$eco_round > 1} {
         read_extracted_parasitics $build_dir/eco.odb $build_dir/eco_routed.spef
         report_check_types -max_slew -max_capacitance -violators -no_line_splits > $report_dir/eco_electrical_round_$eco_round.txt
         set misses [electrical_misses $report_dir/eco_electrical_round_$eco_round.txt]
-        puts "eco round $eco_round: [llength $misses] slew or capacitance misses on the extracted wiring"
-        if {![llength $misses]} break
+        set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        puts [format "eco round %d: %d slew or capacitance misses, setup %.3f ns, hold %.3f ns on the extracted wiring" \
+            $eco_round [llength $misses] $setup_slack $hold_slack]
+        if {![llength $misses] && $setup_slack >= 0 && $hold_slack >= 0} break
     }
 
     # decap out of the way
