@@ -44,14 +44,13 @@ foreach inst [$block getInsts] {
     incr scan_flops
 }
 
-# clock gates take test_mode on their test enable
-set test_mode [core_net_of_port test_mode]
+# clock gates take the scan enable on their test enable, so that capture and memory BIST keep the functional enables
 set gates 0
 foreach inst [$block getInsts] {
     if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
     set test_enable [$inst findITerm SCE]
-    if {$test_enable eq "NULL" || [$test_enable getNet] ne $test_mode} {
-        error "clock gate [$inst getName] does not take test_mode on its test enable"
+    if {$test_enable eq "NULL" || [$test_enable getNet] ne $scan_enable} {
+        error "clock gate [$inst getName] does not take the scan enable on its test enable"
     }
     incr gates
 }

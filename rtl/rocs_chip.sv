@@ -205,6 +205,7 @@ module rocs_chip (
         .tms(tms_in),
         .tdi(tdi_in),
         .test_mode(test_mode_in),
+        .scan_enable(scan_en),
         .adc_sum(adc_sum_in),
         .adc_ratio(adc_ratio_in),
         .hin_valid(hin_valid_in),

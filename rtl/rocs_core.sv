@@ -10,6 +10,7 @@ module rocs_core #(
     input  logic        tms,
     input  logic        tdi,
     input  logic        test_mode,
+    input  logic        scan_enable,
     input  logic [9:0]  adc_sum,
     input  logic [9:0]  adc_ratio,
     input  logic        hin_valid,
@@ -266,6 +267,7 @@ module rocs_core #(
     rocs_sfe u_sfe (
         .clk(clk),
         .rst_n(clk_rst_n),
+        .scan_enable(scan_enable),
         .adc_clk(adc_clk),
         .adc_rst_n(adc_rst_n),
         .adc_sum(adc_sum),
@@ -325,7 +327,7 @@ module rocs_core #(
         rocs_decoder u_decoder (
             .clk(clk),
             .rst_n(clk_rst_n),
-            .test_mode(test_mode),
+            .scan_enable(scan_enable),
             .decoder_index(3'(index)),
             .sample_valid(sample_valid),
             .sample_sum(sample_sum),
@@ -413,7 +415,7 @@ module rocs_core #(
     rocs_predictor u_predictor (
         .clk(clk),
         .rst_n(clk_rst_n),
-        .test_mode(test_mode),
+        .scan_enable(scan_enable),
         .tf_men(tf_men),
         .tf_wen(tf_wen),
         .tf_ren(tf_ren),
@@ -483,6 +485,7 @@ module rocs_core #(
     rocs_packer u_packer (
         .clk(clk),
         .rst_n(clk_rst_n),
+        .scan_enable(scan_enable),
         .cand_valid(cand_valid),
         .cand_index(cand_index),
         .cand_long(cand_long),
@@ -560,6 +563,7 @@ module rocs_core #(
     rocs_sequencer u_sequencer (
         .clk(clk),
         .rst_n(clk_rst_n),
+        .scan_enable(scan_enable),
         .tx_rst_n(tx_rst_n),
         .sequencer_enable(sequencer_enable),
         .period_samples(period_samples),
@@ -603,6 +607,7 @@ module rocs_core #(
         .rst_n(clk_rst_n),
         .hin_clk(hin_clk),
         .hin_rst_n(hin_rst_n),
+        .scan_enable(scan_enable),
         .hin_valid(hin_valid),
         .hin_data(hin_data),
         .hout_valid(hout_valid),
@@ -709,7 +714,7 @@ module rocs_core #(
     rocs_mbist u_mbist (
         .clk(clk),
         .rst_n(test_rst_n),
-        .test_mode(test_mode),
+        .scan_enable(scan_enable),
         .start_toggle(bist_start_toggle),
         .abort_toggle(bist_abort_toggle),
         .start_acknowledge(bist_start_acknowledge),

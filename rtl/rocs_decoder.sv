@@ -1,7 +1,7 @@
 module rocs_decoder (
     input  logic        clk,
     input  logic        rst_n,
-    input  logic        test_mode,
+    input  logic        scan_enable,
     // verilator lint_off UNUSEDSIGNAL
     input  logic [2:0]  decoder_index,
     // verilator lint_on UNUSEDSIGNAL
@@ -57,7 +57,16 @@ module rocs_decoder (
     assign quiet_entering = 2'(pulse_history[9]) + 2'(pulse_history[29]) + 2'(pulse_history[79]);
     assign quiet_leaving = 2'(pulse_history[19]) + 2'(pulse_history[69]) + 2'(pulse_history[89]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic detector_clk;
+
+    rocs_clock_gate u_detector_clock_gate (
+        .clk(clk),
+        .enable(sample_valid || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(detector_clk)
+    );
+
+    always_ff @(posedge detector_clk or negedge rst_n) begin
         if (!rst_n) begin
             pulse_history <= '0;
             sum_history <= '0;
@@ -67,7 +76,7 @@ module rocs_decoder (
             fourth_pulse_count <= '0;
             quiet_count <= '0;
             reference_sum <= '0;
-        end else if (sample_valid) begin
+        end else begin
             pulse_history <= {pulse_history[99:0], pulse};
             sum_history <= {sum_history[89:0], sample_sum};
             first_pulse_count <= first_pulse_count + 4'(pulse_history[89]) - 4'(pulse_history[99]);
@@ -107,7 +116,7 @@ module rocs_decoder (
     logic       claim;
     logic       claim_taken;
     logic       finishing;
-    logic       clock_enable;
+    logic       unit_active;
     logic       gated_clk;
 
     assign free_out = enable && (state == STATE_IDLE) && !half_pending[half];
@@ -124,16 +133,17 @@ module rocs_decoder (
         end
     end
 
-    // the gate is open only while a reply is held or a claim is taken.
-    // the detector stays on the free clock, because every decoder must see the same preambles.
-    // the gate is also open in reset. a reset that is low from power-up has no falling edge, so
-    // simulation clears the flops behind the gate only at a gated clock edge
-    assign clock_enable = (state != STATE_IDLE) || claim_taken || !rst_n;
+    // unit clock
+    // the unit is active while a reply is held or a claim is taken. every group gate below folds
+    // this into its own enable, and only the pipeline flags and the divider state stay here.
+    // every gate is open in reset, because a reset held low from power-up has no falling edge
+    // to clear the flops behind a closed gate
+    assign unit_active = (state != STATE_IDLE) || claim_taken;
 
     rocs_clock_gate u_clock_gate (
         .clk(clk),
-        .enable(clock_enable),
-        .test_enable(test_mode),
+        .enable(unit_active || !rst_n),
+        .test_enable(scan_enable),
         .gated_clk(gated_clk)
     );
 
@@ -146,6 +156,8 @@ module rocs_decoder (
     logic        long_reply;
     logic [31:0] arrival_time;
     logic [13:0] reference;
+    logic        sequence_clk;
+    logic        arrival_clk;
 
     assign last_bit = long_reply ? 7'd111 : 7'd55;
     assign finishing = sample_valid && (state == STATE_TAIL) && (sample_count == '0);
@@ -153,22 +165,23 @@ module rocs_decoder (
     logic divider_done;
     logic record_write;
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    rocs_clock_gate u_sequence_clock_gate (
+        .clk(clk),
+        .enable(claim_taken || (sample_valid && (state != STATE_IDLE)) || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(sequence_clk)
+    );
+
+    always_ff @(posedge sequence_clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= STATE_IDLE;
             sample_count <= '0;
             slot <= '0;
             half <= 1'b0;
-            arrival_time <= '0;
-            reference <= '0;
         end else if (claim_taken) begin
             state <= STATE_SKIP;
             sample_count <= 6'd59;
-            // the front end holds sample_time until its next sample, at
-            // least four cycles on, so it still belongs to the newest sample here
-            arrival_time <= sample_time - 32'd99;
-            reference <= reference_sum;
-        end else if (sample_valid) begin
+        end else begin
             case (state)
                 STATE_SKIP: begin
                     if (sample_count == '0) begin
@@ -203,6 +216,25 @@ module rocs_decoder (
         end
     end
 
+    rocs_clock_gate u_arrival_clock_gate (
+        .clk(clk),
+        .enable(claim_taken || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(arrival_clk)
+    );
+
+    // the front end holds sample_time until its next sample, at least four cycles on, so it
+    // still belongs to the newest sample here
+    always_ff @(posedge arrival_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            arrival_time <= '0;
+            reference <= '0;
+        end else begin
+            arrival_time <= sample_time - 32'd99;
+            reference <= reference_sum;
+        end
+    end
+
     // half sums and product sums
 
     logic                data_sample;
@@ -219,67 +251,103 @@ module rocs_decoder (
     logic signed [23:0]  first_product_sum;
     logic signed [23:0]  second_product_sum;
     logic                first_larger;
+    logic                sample_clk;
+    logic                product_clk;
+    logic                amplitude_clk;
+    logic                product_sum_clk;
 
     assign data_sample = sample_valid && (state == STATE_DATA);
     assign first_larger = (first_amplitude > second_amplitude);
 
-    // the ratio is held here and multiplied one cycle after the sample, so the product does not
-    // share a cycle with the wire from the front end. sum_history holds the matching sum
     always_ff @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
-            held_ratio <= '0;
             multiply_valid <= 1'b0;
-            product <= '0;
             product_valid <= 1'b0;
-            product_second <= 1'b0;
-            product_last <= 1'b0;
             evaluate_valid <= 1'b0;
             settle_valid <= 1'b0;
         end else begin
-            if (data_sample) begin
-                held_ratio <= sample_ratio;
-                product_second <= (slot >= 5'd10);
-                product_last <= (slot == 5'd19);
-            end
             multiply_valid <= data_sample;
-            if (multiply_valid) begin
-                product <= $signed({1'b0, sum_history[9:0]}) * $signed(held_ratio);
-            end
             product_valid <= multiply_valid;
             evaluate_valid <= product_valid && product_last;
             settle_valid <= evaluate_valid;
         end
     end
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    rocs_clock_gate u_sample_clock_gate (
+        .clk(clk),
+        .enable(data_sample || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(sample_clk)
+    );
+
+    // the ratio is held here and multiplied one cycle after the sample, so the product does not
+    // share a cycle with the wire from the front end. sum_history holds the matching sum
+    always_ff @(posedge sample_clk or negedge rst_n) begin
         if (!rst_n) begin
-            first_amplitude <= '0;
-            second_amplitude <= '0;
-        end else if (evaluate_valid) begin
-            first_amplitude <= '0;
-            second_amplitude <= '0;
-        end else if (data_sample) begin
-            if (slot < 5'd10) begin
-                first_amplitude <= first_amplitude + 14'(sample_sum);
-            end else begin
-                second_amplitude <= second_amplitude + 14'(sample_sum);
-            end
+            held_ratio <= '0;
+            product_second <= 1'b0;
+            product_last <= 1'b0;
+        end else begin
+            held_ratio <= sample_ratio;
+            product_second <= (slot >= 5'd10);
+            product_last <= (slot == 5'd19);
         end
     end
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    rocs_clock_gate u_product_clock_gate (
+        .clk(clk),
+        .enable(multiply_valid || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(product_clk)
+    );
+
+    always_ff @(posedge product_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product <= '0;
+        end else begin
+            product <= $signed({1'b0, sum_history[9:0]}) * $signed(held_ratio);
+        end
+    end
+
+    rocs_clock_gate u_amplitude_clock_gate (
+        .clk(clk),
+        .enable(evaluate_valid || data_sample || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(amplitude_clk)
+    );
+
+    always_ff @(posedge amplitude_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_amplitude <= '0;
+            second_amplitude <= '0;
+        end else if (evaluate_valid) begin
+            first_amplitude <= '0;
+            second_amplitude <= '0;
+        end else if (slot < 5'd10) begin
+            first_amplitude <= first_amplitude + 14'(sample_sum);
+        end else begin
+            second_amplitude <= second_amplitude + 14'(sample_sum);
+        end
+    end
+
+    rocs_clock_gate u_product_sum_clock_gate (
+        .clk(clk),
+        .enable(evaluate_valid || product_valid || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(product_sum_clk)
+    );
+
+    always_ff @(posedge product_sum_clk or negedge rst_n) begin
         if (!rst_n) begin
             first_product_sum <= '0;
             second_product_sum <= '0;
         end else if (evaluate_valid) begin
             first_product_sum <= '0;
             second_product_sum <= '0;
-        end else if (product_valid) begin
-            if (product_second) begin
-                second_product_sum <= second_product_sum + 24'(product);
-            end else begin
-                first_product_sum <= first_product_sum + 24'(product);
-            end
+        end else if (product_second) begin
+            second_product_sum <= second_product_sum + 24'(product);
+        end else begin
+            first_product_sum <= first_product_sum + 24'(product);
         end
     end
 
@@ -290,14 +358,22 @@ module rocs_decoder (
     logic [13:0]         chosen_amplitude;
     logic signed [23:0]  chosen_product_sum;
     logic [13:0]         amplitude_difference;
+    logic                decision_clk;
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    rocs_clock_gate u_decision_clock_gate (
+        .clk(clk),
+        .enable(evaluate_valid || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(decision_clk)
+    );
+
+    always_ff @(posedge decision_clk or negedge rst_n) begin
         if (!rst_n) begin
             bit_value <= 1'b0;
             chosen_amplitude <= '0;
             chosen_product_sum <= '0;
             amplitude_difference <= '0;
-        end else if (evaluate_valid) begin
+        end else begin
             bit_value <= first_larger;
             if (first_larger) begin
                 chosen_amplitude <= first_amplitude;
@@ -317,10 +393,18 @@ module rocs_decoder (
     logic signed [30:0]  total_product_sum;
     logic [23:0]         crc;
     logic                address_field;
+    logic                total_clk;
 
     assign address_field = long_reply ? (bit_index >= 7'd88) : (bit_index >= 7'd32);
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    rocs_clock_gate u_total_clock_gate (
+        .clk(clk),
+        .enable(claim_taken || settle_valid || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(total_clk)
+    );
+
+    always_ff @(posedge total_clk or negedge rst_n) begin
         if (!rst_n) begin
             confidence <= 1'b0;
             long_reply <= 1'b0;
@@ -332,7 +416,7 @@ module rocs_decoder (
             total_amplitude <= '0;
             total_product_sum <= '0;
             crc <= '0;
-        end else if (settle_valid) begin
+        end else begin
             confidence <= (amplitude_difference >= {1'b0, reference[13:1]});
             if (bit_index == '0) begin
                 long_reply <= bit_value;
@@ -369,8 +453,10 @@ module rocs_decoder (
     end
 
     rocs_decoder_divider u_divider (
-        .clk(gated_clk),
+        .clk(clk),
+        .unit_clk(gated_clk),
         .rst_n(rst_n),
+        .scan_enable(scan_enable),
         .start(divide_start),
         .numerator(divide_numerator),
         .denominator(divide_denominator),
@@ -380,28 +466,56 @@ module rocs_decoder (
 
     // per-bit records
 
+    logic index_clk;
+    logic record_clk;
+
     always_ff @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rb_men <= 1'b0;
+            rb_wen <= 1'b0;
+        end else if (!claim_taken) begin
+            rb_men <= record_write;
+            rb_wen <= record_write;
+        end
+    end
+
+    rocs_clock_gate u_index_clock_gate (
+        .clk(clk),
+        .enable(claim_taken || record_write || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(index_clk)
+    );
+
+    always_ff @(posedge index_clk or negedge rst_n) begin
         if (!rst_n) begin
             reply_divide <= 1'b0;
             bit_index <= '0;
-            rb_men <= 1'b0;
-            rb_wen <= 1'b0;
-            rb_addr <= '0;
-            rb_din <= '0;
         end else if (claim_taken) begin
             reply_divide <= 1'b0;
             bit_index <= '0;
         end else begin
-            rb_men <= record_write;
-            rb_wen <= record_write;
-            if (record_write) begin
-                rb_addr <= {half, bit_index};
-                rb_din <= {divide_quotient, chosen_amplitude, 6'b000000, confidence, bit_value};
-                bit_index <= bit_index + 7'd1;
-                if (bit_index == last_bit) begin
-                    reply_divide <= 1'b1;
-                end
+            bit_index <= bit_index + 7'd1;
+            if (bit_index == last_bit) begin
+                reply_divide <= 1'b1;
             end
+        end
+    end
+
+    // a claim is taken only in the idle state, where no record is written
+    rocs_clock_gate u_record_clock_gate (
+        .clk(clk),
+        .enable(record_write || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rb_addr <= '0;
+            rb_din <= '0;
+        end else begin
+            rb_addr <= {half, bit_index};
+            rb_din <= {divide_quotient, chosen_amplitude, 6'b000000, confidence, bit_value};
         end
     end
 
@@ -409,7 +523,16 @@ module rocs_decoder (
 
     // summary registers
 
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    logic summary_clk;
+
+    rocs_clock_gate u_summary_clock_gate (
+        .clk(clk),
+        .enable(finishing || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(summary_clk)
+    );
+
+    always_ff @(posedge summary_clk or negedge rst_n) begin
         if (!rst_n) begin
             done_half <= 1'b0;
             done_long <= 1'b0;
@@ -417,7 +540,7 @@ module rocs_decoder (
             done_address <= '0;
             done_angle <= '0;
             done_reference <= '0;
-        end else if (finishing) begin
+        end else begin
             done_half <= half;
             done_long <= long_reply;
             done_time <= arrival_time;

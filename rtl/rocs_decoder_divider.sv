@@ -1,6 +1,8 @@
 module rocs_decoder_divider (
     input  logic               clk,
+    input  logic               unit_clk,
     input  logic               rst_n,
+    input  logic               scan_enable,
     input  logic               start,
     input  logic signed [30:0] numerator,
     input  logic        [20:0] denominator,
@@ -30,26 +32,32 @@ module rocs_decoder_divider (
     assign trial_fits = (trial_value >= {1'b0, divisor});
     assign trial_difference = trial_value[20:0] - divisor;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic step_clk;
+
+    // this gate folds in the unit clock, which is open whenever a divide starts or runs
+    rocs_clock_gate u_step_clock_gate (
+        .clk(clk),
+        .enable(start || active || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(step_clk)
+    );
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
             remainder <= '0;
             shift_bits <= '0;
             divisor <= '0;
             negative <= 1'b0;
             zero_divisor <= 1'b0;
-            active <= 1'b0;
             steps_left <= '0;
-            done <= 1'b0;
         end else if (start) begin
             remainder <= {1'b0, magnitude[29:10]};
             shift_bits <= magnitude[9:0];
             divisor <= denominator;
             negative <= numerator[30];
             zero_divisor <= (denominator == '0);
-            active <= 1'b1;
             steps_left <= 4'd10;
-            done <= 1'b0;
-        end else if (active) begin
+        end else begin
             if (trial_fits) begin
                 remainder <= trial_difference;
             end else begin
@@ -57,6 +65,17 @@ module rocs_decoder_divider (
             end
             shift_bits <= {shift_bits[8:0], trial_fits};
             steps_left <= steps_left - 4'd1;
+        end
+    end
+
+    always_ff @(posedge unit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            active <= 1'b0;
+            done <= 1'b0;
+        end else if (start) begin
+            active <= 1'b1;
+            done <= 1'b0;
+        end else if (active) begin
             if (steps_left == 4'd1) begin
                 active <= 1'b0;
                 done <= 1'b1;

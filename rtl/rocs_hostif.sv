@@ -1,6 +1,7 @@
 module rocs_hostif (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_enable,
     input  logic             hin_clk,
     input  logic             hin_rst_n,
     input  logic             hin_valid,
@@ -99,6 +100,7 @@ module rocs_hostif (
     rocs_hostif_input u_input (
         .hin_clk           (hin_clk),
         .hin_rst_n         (hin_rst_n),
+        .scan_enable       (scan_enable),
         .hin_valid         (hin_valid),
         .hin_data          (hin_data),
         .reader_ready      (reader_ready),
@@ -112,6 +114,7 @@ module rocs_hostif (
     rocs_hostif_parser u_parser (
         .clk                (clk),
         .rst_n              (rst_n),
+        .scan_enable        (scan_enable),
         .write_pointer_gray (write_pointer_gray),
         .drop_count_gray    (drop_count_gray),
         .read_entry         (read_entry),
@@ -143,6 +146,7 @@ module rocs_hostif (
     rocs_hostif_registers u_registers (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .scan_enable         (scan_enable),
         .register_write      (register_write),
         .register_address    (register_address),
         .register_write_data (register_write_data),
@@ -186,6 +190,7 @@ module rocs_hostif (
     rocs_hostif_assembler u_assembler (
         .clk                 (clk),
         .rst_n               (rst_n),
+        .scan_enable         (scan_enable),
         .detail              (detail),
         .report_request      (report_request),
         .register_address    (register_address),
@@ -232,6 +237,7 @@ module rocs_hostif (
     rocs_hostif_output u_output (
         .clk                (clk),
         .rst_n              (rst_n),
+        .scan_enable        (scan_enable),
         .queue_write_pointer(queue_write_pointer),
         .queue_read_pointer (queue_read_pointer),
         .b_men              (b_men),

@@ -1,6 +1,7 @@
 module rocs_hostif_assembler (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_enable,
     input  logic             detail,
     input  logic             report_request,
     input  logic [7:0]       register_address,
@@ -174,46 +175,17 @@ module rocs_hostif_assembler (
     end
 
     // report setup
+    logic take_any;
+    logic setup_clk;
+    logic register_clk;
+    logic reply_clk;
+
+    assign take_any = take_register || take_dwell || take_reply;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= IDLE;
-            kind <= KIND_REGISTER;
-            report_base <= '0;
-            report_size <= '0;
-            last_word_index <= '0;
-            report_address <= '0;
-            value_word <= '0;
-            decoder <= '0;
-            reply_long <= 1'b0;
-            reply_half <= 1'b0;
-            reply_detail <= 1'b0;
-            reply_angle <= '0;
-            reply_reference <= '0;
-            reply_time <= '0;
-            match_address <= '0;
-        end else if (take_register || take_dwell || take_reply) begin
-            report_base <= queue_write_pointer[8:0];
-            report_size <= request_size;
-            if (take_register) begin
-                kind <= KIND_REGISTER;
-                last_word_index <= 3'd1;
-                report_address <= register_address;
-                value_word <= register_value;
-            end else if (take_dwell) begin
-                kind <= KIND_DWELL;
-                last_word_index <= 3'd3;
-            end else begin
-                kind <= KIND_REPLY;
-                last_word_index <= 3'd7;
-                decoder <= selected;
-                reply_long <= done_long[selected];
-                reply_half <= done_half[selected];
-                reply_detail <= detail;
-                reply_angle <= done_angle[selected];
-                reply_reference <= done_reference[selected];
-                reply_time <= done_time[selected];
-                match_address <= done_address[selected];
-            end
+        end else if (take_any) begin
             if (request_fits && take_reply) begin
                 state <= RECORDS;
             end else if (take_reply) begin
@@ -230,29 +202,117 @@ module rocs_hostif_assembler (
         end
     end
 
+    rocs_clock_gate u_setup_clock_gate (
+        .clk        (clk),
+        .enable     (take_any || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (setup_clk)
+    );
+
+    always_ff @(posedge setup_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            kind <= KIND_REGISTER;
+            report_base <= '0;
+            report_size <= '0;
+            last_word_index <= '0;
+        end else begin
+            report_base <= queue_write_pointer[8:0];
+            report_size <= request_size;
+            if (take_register) begin
+                kind <= KIND_REGISTER;
+                last_word_index <= 3'd1;
+            end else if (take_dwell) begin
+                kind <= KIND_DWELL;
+                last_word_index <= 3'd3;
+            end else begin
+                kind <= KIND_REPLY;
+                last_word_index <= 3'd7;
+            end
+        end
+    end
+
+    rocs_clock_gate u_register_clock_gate (
+        .clk        (clk),
+        .enable     (take_register || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (register_clk)
+    );
+
+    always_ff @(posedge register_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            report_address <= '0;
+            value_word <= '0;
+        end else begin
+            report_address <= register_address;
+            value_word <= register_value;
+        end
+    end
+
+    rocs_clock_gate u_reply_clock_gate (
+        .clk        (clk),
+        .enable     (take_reply || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (reply_clk)
+    );
+
+    always_ff @(posedge reply_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            decoder <= '0;
+            reply_long <= 1'b0;
+            reply_half <= 1'b0;
+            reply_detail <= 1'b0;
+            reply_angle <= '0;
+            reply_reference <= '0;
+            reply_time <= '0;
+            match_address <= '0;
+        end else begin
+            decoder <= selected;
+            reply_long <= done_long[selected];
+            reply_half <= done_half[selected];
+            reply_detail <= detail;
+            reply_angle <= done_angle[selected];
+            reply_reference <= done_reference[selected];
+            reply_time <= done_time[selected];
+            match_address <= done_address[selected];
+        end
+    end
+
     // window match
     // every reply taken asks for its match, a dropped one too, because each answer removes the
     // oldest record of that decoder in the sequencer
     assign match_decoder = decoder;
     assign discard_done = (state == DISCARD) && match_ready;
 
+    logic answer_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             match_valid <= 1'b0;
+        end else begin
+            match_valid <= take_reply;
+        end
+    end
+
+    rocs_clock_gate u_answer_clock_gate (
+        .clk        (clk),
+        .enable     (take_reply || ((state == RECORDS) && match_ready) || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (answer_clk)
+    );
+
+    always_ff @(posedge answer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            match_done <= 1'b0;
+            matched <= 1'b0;
+            target_index <= '0;
+        end else if (take_reply) begin
             match_done <= 1'b0;
             matched <= 1'b0;
             target_index <= '0;
         end else begin
-            match_valid <= take_reply;
-            if (take_reply) begin
-                match_done <= 1'b0;
-                matched <= 1'b0;
-                target_index <= '0;
-            end else if (state == RECORDS && match_ready) begin
-                match_done <= 1'b1;
-                matched <= match_found;
-                target_index <= match_found ? match_index : 10'd0;
-            end
+            match_done <= 1'b1;
+            matched <= match_found;
+            target_index <= match_found ? match_index : 10'd0;
         end
     end
 
@@ -265,25 +325,53 @@ module rocs_hostif_assembler (
     assign rb_rd_men = read_active;
     assign rb_rd_addr = {reply_half, read_index};
 
+    logic read_clk;
+    logic words_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_stage <= 1'b0;
+            record_stage <= 1'b0;
+        end else begin
+            fetch_stage <= read_served;
+            record_stage <= fetch_stage;
+        end
+    end
+
+    rocs_clock_gate u_read_clock_gate (
+        .clk        (clk),
+        .enable     ((take_reply && request_fits) || read_served || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
         if (!rst_n) begin
             read_active <= 1'b0;
             read_index <= '0;
-            fetch_stage <= 1'b0;
-            record_stage <= 1'b0;
+        end else if (take_reply && request_fits) begin
+            read_active <= 1'b1;
+            read_index <= '0;
+        end else begin
+            if (read_index == record_count - 7'd1) begin
+                read_active <= 1'b0;
+            end
+            read_index <= read_index + 7'd1;
+        end
+    end
+
+    // taken only for the record stage, the one cycle that reads them
+    rocs_clock_gate u_words_clock_gate (
+        .clk        (clk),
+        .enable     (fetch_stage || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (words_clk)
+    );
+
+    always_ff @(posedge words_clk or negedge rst_n) begin
+        if (!rst_n) begin
             record_words <= '0;
         end else begin
-            if (take_reply && request_fits) begin
-                read_active <= 1'b1;
-                read_index <= '0;
-            end else if (read_served) begin
-                if (read_index == record_count - 7'd1) begin
-                    read_active <= 1'b0;
-                end
-                read_index <= read_index + 7'd1;
-            end
-            fetch_stage <= read_served;
-            record_stage <= fetch_stage;
             record_words <= rb_rd_dout;
         end
     end
@@ -293,7 +381,16 @@ module rocs_hostif_assembler (
     assign records_finished = (record_index == record_count);
     assign reading_done = (state == RECORDS) && records_finished && match_done;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic collect_clk;
+
+    rocs_clock_gate u_collect_clock_gate (
+        .clk        (clk),
+        .enable     (take_reply || record_stage || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (collect_clk)
+    );
+
+    always_ff @(posedge collect_clk or negedge rst_n) begin
         if (!rst_n) begin
             record_index <= '0;
             message <= '0;
@@ -302,7 +399,7 @@ module rocs_hostif_assembler (
             record_index <= '0;
             message <= '0;
             low_confidence <= '0;
-        end else if (record_stage) begin
+        end else begin
             record_index <= record_index + 7'd1;
             message <= {message[110:0], record[0]};
             low_confidence <= low_confidence + {6'd0, !record[1]};
@@ -366,31 +463,61 @@ module rocs_hostif_assembler (
     // per-bit records go in behind the eight header words as they arrive, and the header words
     // follow once every bit is known. the write pointer moves only after the last word, so the
     // output side never sees part of a report
+    logic write_clk;
+    logic pointer_clk;
+    logic report_end;
+
+    assign report_end = (state == WORDS) && (word_index == last_word_index);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_index <= '0;
             a_men <= 1'b0;
             a_wen <= 1'b0;
+        end else if (state == WORDS) begin
+            a_men <= 1'b1;
+            a_wen <= 1'b1;
+            word_index <= word_index + 3'd1;
+        end else begin
+            a_men <= record_stage && reply_detail;
+            a_wen <= record_stage && reply_detail;
+            word_index <= '0;
+        end
+    end
+
+    // taken only for a write, as the queue ignores them otherwise
+    rocs_clock_gate u_write_clock_gate (
+        .clk        (clk),
+        .enable     ((state == WORDS) || record_stage || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
+        if (!rst_n) begin
             a_addr <= '0;
             a_din <= '0;
+        end else if (state == WORDS) begin
+            a_addr <= report_base + {6'd0, word_index};
+            a_din <= word;
+        end else begin
+            a_addr <= report_base + 9'd8 + {2'd0, record_index};
+            a_din <= record;
+        end
+    end
+
+    rocs_clock_gate u_pointer_clock_gate (
+        .clk        (clk),
+        .enable     (report_end || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
+        if (!rst_n) begin
             queue_write_pointer <= '0;
         end else begin
-            if (state == WORDS) begin
-                a_men <= 1'b1;
-                a_wen <= 1'b1;
-                a_addr <= report_base + {6'd0, word_index};
-                a_din <= word;
-                word_index <= word_index + 3'd1;
-            end else begin
-                a_men <= record_stage && reply_detail;
-                a_wen <= record_stage && reply_detail;
-                a_addr <= report_base + 9'd8 + {2'd0, record_index};
-                a_din <= record;
-                word_index <= '0;
-            end
-            if (state == WORDS && word_index == last_word_index) begin
-                queue_write_pointer <= queue_write_pointer + {3'd0, report_size};
-            end
+            queue_write_pointer <= queue_write_pointer + {3'd0, report_size};
         end
     end
 

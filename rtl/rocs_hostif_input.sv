@@ -1,6 +1,7 @@
 module rocs_hostif_input (
     input  logic        hin_clk,
     input  logic        hin_rst_n,
+    input  logic        scan_enable,
     input  logic        hin_valid,
     input  logic [15:0] hin_data,
     input  logic        reader_ready,
@@ -104,8 +105,6 @@ module rocs_hostif_input (
     always_ff @(posedge hin_clk or negedge hin_rst_n) begin
         if (!hin_rst_n) begin
             state <= UNARMED;
-            word_count <= '0;
-            packet_length <= '0;
         end else begin
             case (state)
                 UNARMED: begin
@@ -130,39 +129,84 @@ module rocs_hostif_input (
                     end
                 end
             endcase
+        end
+    end
 
-            if (write_word) begin
-                word_count <= written_count;
-                packet_length <= written_length;
-            end
+    logic length_clk;
+
+    rocs_clock_gate u_length_clock_gate (
+        .clk        (hin_clk),
+        .enable     (write_word || !hin_rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (length_clk)
+    );
+
+    always_ff @(posedge length_clk or negedge hin_rst_n) begin
+        if (!hin_rst_n) begin
+            word_count <= '0;
+            packet_length <= '0;
+        end else begin
+            word_count <= written_count;
+            packet_length <= written_length;
         end
     end
 
     // fifo write side
     // the last flag marks a word followed by an idle cycle. a word that reaches the packet
     // length without it was followed by more words, which the parser counts as malformed
-    always_ff @(posedge hin_clk) begin
-        if (write_word) begin
-            entries[write_pointer[4:0]] <= {~pad_valid, word_data};
+    // one gate per word
+    for (genvar word = 0; word < 32; word++) begin : gen_entry
+        logic word_clk;
+
+        logic [16:0] entry;
+
+        rocs_clock_gate u_clock_gate (
+            .clk        (hin_clk),
+            .enable     ((write_word && (write_pointer[4:0] == 5'(word))) || !hin_rst_n),
+            .test_enable(scan_enable),
+            .gated_clk  (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            entry <= {~pad_valid, word_data};
         end
+
+        assign entries[word] = entry;
     end
 
-    always_ff @(posedge hin_clk or negedge hin_rst_n) begin
+    logic pointer_clk;
+    logic drop_clk;
+
+    rocs_clock_gate u_pointer_clock_gate (
+        .clk        (hin_clk),
+        .enable     (write_word || !hin_rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge hin_rst_n) begin
         if (!hin_rst_n) begin
             write_pointer <= '0;
             write_pointer_gray <= '0;
-        end else if (write_word) begin
+        end else begin
             write_pointer <= write_pointer_next;
             write_pointer_gray <= write_pointer_next ^ (write_pointer_next >> 1);
         end
     end
 
     // whole-packet drops
-    always_ff @(posedge hin_clk or negedge hin_rst_n) begin
+    rocs_clock_gate u_drop_clock_gate (
+        .clk        (hin_clk),
+        .enable     ((header && !admit) || !hin_rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (drop_clk)
+    );
+
+    always_ff @(posedge drop_clk or negedge hin_rst_n) begin
         if (!hin_rst_n) begin
             drop_count <= '0;
             drop_count_gray <= '0;
-        end else if (header && !admit) begin
+        end else begin
             drop_count <= drop_count_next;
             drop_count_gray <= drop_count_next ^ (drop_count_next >> 1);
         end

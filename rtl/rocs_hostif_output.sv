@@ -1,6 +1,7 @@
 module rocs_hostif_output (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
     input  logic [9:0]  queue_write_pointer,
     output logic [9:0]  queue_read_pointer,
     output logic        b_men,
@@ -35,22 +36,50 @@ module rocs_hostif_output (
     assign issue = (queue_read_pointer != queue_write_pointer) && (outstanding < 3'd2 + {2'd0, pop});
     assign b_ren = b_men;
 
+    logic        issue_clk;
+    logic        dout_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            queue_read_pointer <= '0;
             b_men <= 1'b0;
-            b_addr <= '0;
             fetch_stage <= 1'b0;
             word_stage <= 1'b0;
-            dout_word <= '0;
         end else begin
             b_men <= issue;
-            if (issue) begin
-                b_addr <= queue_read_pointer[8:0];
-                queue_read_pointer <= queue_read_pointer + 10'd1;
-            end
             fetch_stage <= b_men;
             word_stage <= fetch_stage;
+        end
+    end
+
+    rocs_clock_gate u_issue_clock_gate (
+        .clk        (clk),
+        .enable     (issue || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (issue_clk)
+    );
+
+    always_ff @(posedge issue_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_read_pointer <= '0;
+            b_addr <= '0;
+        end else begin
+            b_addr <= queue_read_pointer[8:0];
+            queue_read_pointer <= queue_read_pointer + 10'd1;
+        end
+    end
+
+    // taken only for the word stage, the one cycle that reads it
+    rocs_clock_gate u_dout_clock_gate (
+        .clk        (clk),
+        .enable     (fetch_stage || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (dout_clk)
+    );
+
+    always_ff @(posedge dout_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dout_word <= '0;
+        end else begin
             dout_word <= b_dout;
         end
     end
@@ -58,10 +87,22 @@ module rocs_hostif_output (
     // word buffer
     assign head_word = buffer_words[buffer_head];
 
-    always_ff @(posedge clk) begin
-        if (word_stage) begin
-            buffer_words[buffer_tail] <= dout_word;
+    for (genvar word = 0; word < 2; word++) begin : gen_buffer
+        logic        word_clk;
+        logic [31:0] buffer_word;
+
+        rocs_clock_gate u_clock_gate (
+            .clk        (clk),
+            .enable     ((word_stage && (buffer_tail == 1'(word))) || !rst_n),
+            .test_enable(scan_enable),
+            .gated_clk  (word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            buffer_word <= dout_word;
         end
+
+        assign buffer_words[word] = buffer_word;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -96,14 +137,31 @@ module rocs_hostif_output (
     // host words
     // these registers sit at the east pads and end scan chains 0 to 5, so hout_valid and
     // hout_data must be driven by them with nothing in between
+    logic        half_clk;
+
+    rocs_clock_gate u_half_clock_gate (
+        .clk        (clk),
+        .enable     (pop || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (half_clk)
+    );
+
+    always_ff @(posedge half_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            low_half <= '0;
+            words_left <= '0;
+        end else begin
+            low_half <= head_word[15:0];
+            words_left <= (words_left == 7'd0) ? report_length - 7'd1 : words_left - 7'd1;
+        end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             hout_valid <= 1'b0;
             hout_data <= '0;
-            low_half <= '0;
             low_pending <= 1'b0;
             gap <= 1'b0;
-            words_left <= '0;
         end else if (low_pending) begin
             hout_valid <= 1'b1;
             hout_data <= low_half;
@@ -112,9 +170,7 @@ module rocs_hostif_output (
         end else if (pop) begin
             hout_valid <= 1'b1;
             hout_data <= head_word[31:16];
-            low_half <= head_word[15:0];
             low_pending <= 1'b1;
-            words_left <= (words_left == 7'd0) ? report_length - 7'd1 : words_left - 7'd1;
         end else begin
             hout_valid <= 1'b0;
             gap <= 1'b0;

@@ -1,6 +1,7 @@
 module rocs_hostif_parser (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_enable,
     input  logic [5:0]   write_pointer_gray,
     input  logic [3:0]   drop_count_gray,
     input  logic [16:0]  read_entry,
@@ -90,40 +91,51 @@ module rocs_hostif_parser (
     assign read_address = read_pointer[4:0];
     assign pop = (write_pointer != read_pointer) && (!entry_valid || consume);
 
+    logic         pop_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             reader_ready <= 1'b0;
-            read_pointer <= '0;
-            read_pointer_gray <= '0;
             drop_count_seen <= '0;
             full_drops <= '0;
         end else begin
             reader_ready <= 1'b1;
-            if (pop) begin
-                read_pointer <= read_pointer_next;
-                read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
-            end
             drop_count_seen <= drop_count;
             full_drops <= drop_count - drop_count_seen;
         end
     end
 
+    rocs_clock_gate u_pop_clock_gate (
+        .clk        (clk),
+        .enable     (pop || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (pop_clk)
+    );
+
     // entry register
     // read_entry comes from hin_clk storage without a synchronizer. it is stable here because
     // the synchronized write pointer has already passed it
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge pop_clk or negedge rst_n) begin
         if (!rst_n) begin
-            entry_valid <= 1'b0;
+            read_pointer <= '0;
+            read_pointer_gray <= '0;
             entry_last <= 1'b0;
             entry_data <= '0;
         end else begin
-            if (pop) begin
-                entry_valid <= 1'b1;
-                entry_last <= read_entry[16];
-                entry_data <= read_entry[15:0];
-            end else if (consume) begin
-                entry_valid <= 1'b0;
-            end
+            read_pointer <= read_pointer_next;
+            read_pointer_gray <= read_pointer_next ^ (read_pointer_next >> 1);
+            entry_last <= read_entry[16];
+            entry_data <= read_entry[15:0];
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            entry_valid <= 1'b0;
+        end else if (pop) begin
+            entry_valid <= 1'b1;
+        end else if (consume) begin
+            entry_valid <= 1'b0;
         end
     end
 
@@ -144,26 +156,52 @@ module rocs_hostif_parser (
     assign complete = consume && at_length && entry_last && (word_count != 4'd0 || entry_known);
     assign payload_next = {entry_data, payload};
 
+    logic         header_clk;
+    logic         payload_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             word_count <= '0;
-            packet_length <= '0;
-            header_type <= '0;
-            header_field <= '0;
-            payload <= '0;
         end else if (consume) begin
-            if (word_count == 4'd0) begin
-                header_type <= entry_data[15:12];
-                header_field <= entry_data[9:0];
-                packet_length <= entry_length;
-            end else begin
-                payload <= payload_next[127:16];
-            end
             if (packet_end) begin
                 word_count <= 4'd0;
             end else begin
                 word_count <= word_count + 4'd1;
             end
+        end
+    end
+
+    rocs_clock_gate u_header_clock_gate (
+        .clk        (clk),
+        .enable     ((consume && (word_count == 4'd0)) || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (header_clk)
+    );
+
+    always_ff @(posedge header_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            packet_length <= '0;
+            header_type <= '0;
+            header_field <= '0;
+        end else begin
+            header_type <= entry_data[15:12];
+            header_field <= entry_data[9:0];
+            packet_length <= entry_length;
+        end
+    end
+
+    rocs_clock_gate u_payload_clock_gate (
+        .clk        (clk),
+        .enable     ((consume && (word_count != 4'd0)) || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (payload_clk)
+    );
+
+    always_ff @(posedge payload_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            payload <= '0;
+        end else begin
+            payload <= payload_next[127:16];
         end
     end
 
@@ -188,19 +226,34 @@ module rocs_hostif_parser (
         endcase
     end
 
+    logic         apply_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             apply_valid <= 1'b0;
+        end else if (complete) begin
+            apply_valid <= 1'b1;
+        end else if (apply_valid && apply_done) begin
+            apply_valid <= 1'b0;
+        end
+    end
+
+    rocs_clock_gate u_apply_clock_gate (
+        .clk        (clk),
+        .enable     (complete || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (apply_clk)
+    );
+
+    always_ff @(posedge apply_clk or negedge rst_n) begin
+        if (!rst_n) begin
             apply_type <= '0;
             apply_field <= '0;
             apply_payload <= '0;
-        end else if (complete) begin
-            apply_valid <= 1'b1;
+        end else begin
             apply_type <= (word_count == 4'd0) ? entry_data[15:12] : header_type;
             apply_field <= (word_count == 4'd0) ? entry_data[9:0] : header_field;
             apply_payload <= payload_next;
-        end else if (apply_valid && apply_done) begin
-            apply_valid <= 1'b0;
         end
     end
 
@@ -211,19 +264,32 @@ module rocs_hostif_parser (
     // screen start
     // a BEAM has four words, so the next one is applied three cycles after a screen start at
     // the earliest. screen_busy and fill_free must have changed by then
+    logic         beam_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             screen_start <= 1'b0;
+        end else begin
+            screen_start <= beam_start;
+        end
+    end
+
+    rocs_clock_gate u_beam_clock_gate (
+        .clk        (clk),
+        .enable     (beam_start || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (beam_clk)
+    );
+
+    always_ff @(posedge beam_clk or negedge rst_n) begin
+        if (!rst_n) begin
             beam_azimuth <= '0;
             beam_half_width <= '0;
             dwell_time <= '0;
         end else begin
-            screen_start <= beam_start;
-            if (beam_start) begin
-                beam_azimuth <= apply_payload[95:80];
-                beam_half_width <= apply_payload[111:96];
-                dwell_time <= apply_payload[127:112];
-            end
+            beam_azimuth <= apply_payload[95:80];
+            beam_half_width <= apply_payload[111:96];
+            dwell_time <= apply_payload[127:112];
         end
     end
 

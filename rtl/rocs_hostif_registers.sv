@@ -1,6 +1,7 @@
 module rocs_hostif_registers (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
     input  logic        register_write,
     input  logic [7:0]  register_address,
     input  logic [21:0] register_write_data,
@@ -68,28 +69,71 @@ module rocs_hostif_registers (
             sequencer_enable <= 1'b0;
             detail <= 1'b0;
             decoder_enable <= 1'b0;
+        end else if (register_write && (register_address == 8'h01)) begin
+            screen_enable <= register_write_data[0];
+            sequencer_enable <= register_write_data[1];
+            detail <= register_write_data[2];
+            decoder_enable <= register_write_data[3];
+        end
+    end
+
+    // one gate per register of eight bits or more
+    logic [7:2] write_clk;
+
+    for (genvar address = 2; address < 8; address++) begin : gen_write_gate
+        rocs_clock_gate u_clock_gate (
+            .clk        (clk),
+            .enable     ((register_write && (register_address == 8'(address))) || !rst_n),
+            .test_enable(scan_enable),
+            .gated_clk  (write_clk[address])
+        );
+    end
+
+    always_ff @(posedge write_clk[2] or negedge rst_n) begin
+        if (!rst_n) begin
             period_samples <= 16'd20000;
+        end else begin
+            period_samples <= register_write_data[15:0];
+        end
+    end
+
+    always_ff @(posedge write_clk[3] or negedge rst_n) begin
+        if (!rst_n) begin
             tx_limit <= 16'd16000;
+        end else begin
+            tx_limit <= register_write_data[15:0];
+        end
+    end
+
+    always_ff @(posedge write_clk[4] or negedge rst_n) begin
+        if (!rst_n) begin
             reply_delay <= 16'd2655;
+        end else begin
+            reply_delay <= register_write_data[15:0];
+        end
+    end
+
+    always_ff @(posedge write_clk[5] or negedge rst_n) begin
+        if (!rst_n) begin
             window_margin <= 8'd20;
+        end else begin
+            window_margin <= register_write_data[7:0];
+        end
+    end
+
+    always_ff @(posedge write_clk[6] or negedge rst_n) begin
+        if (!rst_n) begin
             threshold <= 10'd64;
+        end else begin
+            threshold <= register_write_data[9:0];
+        end
+    end
+
+    always_ff @(posedge write_clk[7] or negedge rst_n) begin
+        if (!rst_n) begin
             uplink_fields <= '0;
-        end else if (register_write) begin
-            case (register_address)
-                8'h01: begin
-                    screen_enable <= register_write_data[0];
-                    sequencer_enable <= register_write_data[1];
-                    detail <= register_write_data[2];
-                    decoder_enable <= register_write_data[3];
-                end
-                8'h02: period_samples <= register_write_data[15:0];
-                8'h03: tx_limit <= register_write_data[15:0];
-                8'h04: reply_delay <= register_write_data[15:0];
-                8'h05: window_margin <= register_write_data[7:0];
-                8'h06: threshold <= register_write_data[9:0];
-                8'h07: uplink_fields <= register_write_data[21:0];
-                default: ;
-            endcase
+        end else begin
+            uplink_fields <= register_write_data[21:0];
         end
     end
 
@@ -103,32 +147,83 @@ module rocs_hostif_registers (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            packets <= '0;
-            drops_full <= '0;
-            drops_malformed <= '0;
-            drops_beam <= '0;
-            drops_range <= '0;
-            drops_preamble <= '0;
-            drops_report <= '0;
-        end else begin
-            packets <= saturating_add(packets, {15'd0, packet_event});
-            drops_full <= saturating_add(drops_full, {12'd0, full_drops});
-            drops_malformed <= saturating_add(drops_malformed, {15'd0, malformed});
-            drops_beam <= saturating_add(drops_beam, {15'd0, beam_drop});
-            drops_range <= saturating_add(drops_range, {15'd0, cand_range_drop});
-            drops_preamble <= saturating_add(drops_preamble, {15'd0, preamble_overflow});
-            drops_report <= saturating_add(drops_report, {15'd0, report_drop});
+    // clocked only when counting, since adding zero holds a count
+    logic [6:0]  count_event;
+    logic [6:0]  count_clk;
+    logic [15:0] count_step [7];
+    logic [15:0] count_value [7];
+
+    assign count_event = {report_drop, preamble_overflow, cand_range_drop, beam_drop, malformed, full_drops != 4'd0,
+                          packet_event};
+    assign count_step[0] = {15'd0, packet_event};
+    assign count_step[1] = {12'd0, full_drops};
+    assign count_step[2] = {15'd0, malformed};
+    assign count_step[3] = {15'd0, beam_drop};
+    assign count_step[4] = {15'd0, cand_range_drop};
+    assign count_step[5] = {15'd0, preamble_overflow};
+    assign count_step[6] = {15'd0, report_drop};
+
+    for (genvar counter = 0; counter < 7; counter++) begin : gen_counter
+        logic [15:0] count;
+
+        rocs_clock_gate u_clock_gate (
+            .clk        (clk),
+            .enable     (count_event[counter] || !rst_n),
+            .test_enable(scan_enable),
+            .gated_clk  (count_clk[counter])
+        );
+
+        always_ff @(posedge count_clk[counter] or negedge rst_n) begin
+            if (!rst_n) begin
+                count <= '0;
+            end else begin
+                count <= saturating_add(count, count_step[counter]);
+            end
         end
+
+        assign count_value[counter] = count;
     end
+
+    assign packets = count_value[0];
+    assign drops_full = count_value[1];
+    assign drops_malformed = count_value[2];
+    assign drops_beam = count_value[3];
+    assign drops_range = count_value[4];
+    assign drops_preamble = count_value[5];
+    assign drops_report = count_value[6];
 
     // dwell status
     // the packer's status counts cover one dwell, so they are added to the running counters
     // and held for the dwell report when the plan completes
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic running_clk;
+    logic dwell_clk;
+
+    rocs_clock_gate u_running_clock_gate (
+        .clk        (clk),
+        .enable     (screen_start || cand_range_drop || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (running_clk)
+    );
+
+    always_ff @(posedge running_clk or negedge rst_n) begin
         if (!rst_n) begin
             range_drops_running <= '0;
+        end else if (screen_start) begin
+            range_drops_running <= '0;
+        end else begin
+            range_drops_running <= saturating_add(range_drops_running, 16'd1);
+        end
+    end
+
+    rocs_clock_gate u_dwell_clock_gate (
+        .clk        (clk),
+        .enable     (dwell_done || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk  (dwell_clk)
+    );
+
+    always_ff @(posedge dwell_clk or negedge rst_n) begin
+        if (!rst_n) begin
             drops_deferred <= '0;
             drops_plan <= '0;
             dwell_screen_cycles <= '0;
@@ -139,22 +234,15 @@ module rocs_hostif_registers (
             dwell_plan_drops <= '0;
             dwell_periods_used <= '0;
         end else begin
-            if (screen_start) begin
-                range_drops_running <= '0;
-            end else begin
-                range_drops_running <= saturating_add(range_drops_running, {15'd0, cand_range_drop});
-            end
-            if (dwell_done) begin
-                drops_deferred <= saturating_add(drops_deferred, deferred_drops);
-                drops_plan <= saturating_add(drops_plan, plan_full_drops);
-                dwell_screen_cycles <= screen_cycles;
-                dwell_in_beam <= in_beam_count;
-                dwell_commits <= commit_count;
-                dwell_range_drops <= range_drops_running;
-                dwell_deferred_drops <= deferred_drops;
-                dwell_plan_drops <= plan_full_drops;
-                dwell_periods_used <= periods_used;
-            end
+            drops_deferred <= saturating_add(drops_deferred, deferred_drops);
+            drops_plan <= saturating_add(drops_plan, plan_full_drops);
+            dwell_screen_cycles <= screen_cycles;
+            dwell_in_beam <= in_beam_count;
+            dwell_commits <= commit_count;
+            dwell_range_drops <= range_drops_running;
+            dwell_deferred_drops <= deferred_drops;
+            dwell_plan_drops <= plan_full_drops;
+            dwell_periods_used <= periods_used;
         end
     end
 

@@ -1,7 +1,7 @@
 module rocs_mbist (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic         test_mode,
+    input  logic         scan_enable,
     input  logic         start_toggle,
     input  logic         abort_toggle,
     output logic         start_acknowledge,
@@ -114,7 +114,7 @@ module rocs_mbist (
   rocs_clock_gate u_clock_gate (
       .clk        (clk),
       .enable     (engine_enable),
-      .test_enable(test_mode),
+      .test_enable(scan_enable),
       .gated_clk  (engine_clk)
   );
 

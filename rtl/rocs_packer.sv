@@ -1,6 +1,7 @@
 module rocs_packer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
 
     input  logic        cand_valid,
     input  logic [9:0]  cand_index,
@@ -403,25 +404,51 @@ module rocs_packer (
 
     // window n is loaded every cycle and counts as placed once placed_count passes it, so the decision drives no enable here
     for (genvar i = 0; i < 16; i++) begin : gen_window_load
-        always_ff @(posedge clk) begin
-            if (placed_count == 5'(i)) begin
-                window_start[i] <= reply_first;
-                window_end[i] <= reply_last[16:0];
-            end
+        logic        window_clk;
+        logic [16:0] start_word;
+        logic [16:0] end_word;
+
+        rocs_clock_gate u_clock_gate (
+            .clk(clk),
+            .enable((placed_count == 5'(i)) | ~rst_n),
+            .test_enable(scan_enable),
+            .gated_clk(window_clk)
+        );
+
+        always_ff @(posedge window_clk) begin
+            start_word <= reply_first;
+            end_word <= reply_last[16:0];
         end
+
+        assign window_start[i] = start_word;
+        assign window_end[i] = end_word;
     end
 
     // stage 6 input register
     assign current_next = take_replay ? replay_front : (take_new ? new_head : current);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic current_clk;
+
+    rocs_clock_gate u_current_clock_gate (
+        .clk(clk),
+        .enable(take_replay | take_new | ~rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(current_clk)
+    );
+
+    always_ff @(posedge current_clk or negedge rst_n) begin
         if (!rst_n) begin
             current <= '0;
+        end else begin
+            current <= current_next;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             current_valid <= 1'b0;
             current_replay <= 1'b0;
         end else begin
-            current <= current_next;
-
             if (plan_start) begin
                 current_valid <= 1'b0;
                 current_replay <= 1'b0;
@@ -437,10 +464,22 @@ module rocs_packer (
     // input queue
     assign input_count_next = input_count + {3'd0, accept} - {3'd0, take_new} + {3'd0, unread_new};
 
-    always_ff @(posedge clk) begin
-        if (accept) begin
-            input_queue[input_tail] <= incoming;
+    for (genvar i = 0; i < 8; i++) begin : gen_input_word
+        logic       word_clk;
+        candidate_t word;
+
+        rocs_clock_gate u_clock_gate (
+            .clk(clk),
+            .enable((accept & (input_tail == 3'(i))) | ~rst_n),
+            .test_enable(scan_enable),
+            .gated_clk(word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            word <= incoming;
         end
+
+        assign input_queue[i] = word;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -464,19 +503,38 @@ module rocs_packer (
     assign input_after = input_head + 3'd1;
     assign input_before = input_head - 3'd1;
 
-    always_ff @(posedge clk) begin
+    logic input_front_clk;
+    logic input_behind_clk;
+
+    rocs_clock_gate u_input_front_clock_gate (
+        .clk(clk),
+        .enable(take_new | unread_new | (accept & (input_tail == input_head)) | ~rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(input_front_clk)
+    );
+
+    rocs_clock_gate u_input_behind_clock_gate (
+        .clk(clk),
+        .enable(take_new | (~unread_new & accept & (input_tail == input_before)) | ~rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(input_behind_clk)
+    );
+
+    always_ff @(posedge input_front_clk) begin
         if (take_new) begin
             input_front <= (accept & (input_tail == input_after)) ? incoming : input_queue[input_after];
-            input_behind <= (accept & (input_tail == input_head)) ? incoming : input_front;
         end else if (unread_new) begin
             input_front <= (accept & (input_tail == input_before)) ? incoming : input_behind;
         end else begin
-            if (accept & (input_tail == input_head)) begin
-                input_front <= incoming;
-            end
-            if (accept & (input_tail == input_before)) begin
-                input_behind <= incoming;
-            end
+            input_front <= incoming;
+        end
+    end
+
+    always_ff @(posedge input_behind_clk) begin
+        if (take_new) begin
+            input_behind <= (accept & (input_tail == input_head)) ? incoming : input_front;
+        end else begin
+            input_behind <= incoming;
         end
     end
 
@@ -495,10 +553,22 @@ module rocs_packer (
         12'(retire_candidate.window_end - retire_candidate.window_start)
     };
 
-    always_ff @(posedge clk) begin
-        if (deferred_push) begin
-            deferred_queue[deferred_tail] <= pushed_entry;
+    for (genvar i = 0; i < 32; i++) begin : gen_deferred_word
+        logic      word_clk;
+        deferred_t word;
+
+        rocs_clock_gate u_clock_gate (
+            .clk(clk),
+            .enable((deferred_push & (deferred_tail == 5'(i))) | ~rst_n),
+            .test_enable(scan_enable),
+            .gated_clk(word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            word <= pushed_entry;
         end
+
+        assign deferred_queue[i] = word;
     end
 
     // deferred list front
@@ -523,19 +593,38 @@ module rocs_packer (
         17'(after_entry.window_start + {5'd0, after_entry.window_length})
     };
 
-    always_ff @(posedge clk) begin
+    logic replay_front_clk;
+    logic replay_behind_clk;
+
+    rocs_clock_gate u_replay_front_clock_gate (
+        .clk(clk),
+        .enable(take_replay | unread_replay | (deferred_push & (deferred_tail == deferred_head)) | ~rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(replay_front_clk)
+    );
+
+    rocs_clock_gate u_replay_behind_clock_gate (
+        .clk(clk),
+        .enable(take_replay | (~unread_replay & deferred_push & (deferred_tail == deferred_before)) | ~rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(replay_behind_clk)
+    );
+
+    always_ff @(posedge replay_front_clk) begin
         if (take_replay) begin
             replay_front <= (deferred_push & (deferred_tail == deferred_after)) ? pushed_candidate : after_candidate;
-            replay_behind <= (deferred_push & (deferred_tail == deferred_head)) ? pushed_candidate : replay_front;
         end else if (unread_replay) begin
             replay_front <= (deferred_push & (deferred_tail == deferred_before)) ? pushed_candidate : replay_behind;
         end else begin
-            if (deferred_push & (deferred_tail == deferred_head)) begin
-                replay_front <= pushed_candidate;
-            end
-            if (deferred_push & (deferred_tail == deferred_before)) begin
-                replay_behind <= pushed_candidate;
-            end
+            replay_front <= pushed_candidate;
+        end
+    end
+
+    always_ff @(posedge replay_behind_clk) begin
+        if (take_replay) begin
+            replay_behind <= (deferred_push & (deferred_tail == deferred_head)) ? pushed_candidate : replay_front;
+        end else begin
+            replay_behind <= pushed_candidate;
         end
     end
 
@@ -583,9 +672,19 @@ module rocs_packer (
     end
 
     // plan write queue, two words an entry
-    always_ff @(posedge clk) begin
-        if (retire_commit) begin
-            write_queue[write_tail] <= {
+    for (genvar i = 0; i < 2; i++) begin : gen_write_word
+        logic        word_clk;
+        plan_entry_t word;
+
+        rocs_clock_gate u_clock_gate (
+            .clk(clk),
+            .enable((retire_commit & (write_tail == 1'(i))) | ~rst_n),
+            .test_enable(scan_enable),
+            .gated_clk(word_clk)
+        );
+
+        always_ff @(posedge word_clk) begin
+            word <= {
                 retire_period,
                 retire_entry,
                 retire_slot,
@@ -596,6 +695,8 @@ module rocs_packer (
                 retire_last
             };
         end
+
+        assign write_queue[i] = word;
     end
 
     assign write_entry = write_queue[write_head];
@@ -608,8 +709,6 @@ module rocs_packer (
             write_count <= 2'd0;
             write_word <= 1'b0;
             plan_write <= 1'b0;
-            pw_addr <= 9'd0;
-            pw_din <= 32'd0;
         end else begin
             write_tail <= write_tail ^ retire_commit;
             write_head <= write_head ^ write_pop;
@@ -618,12 +717,29 @@ module rocs_packer (
 
             if (write_count != 2'd0) begin
                 write_word <= ~write_word;
-                pw_addr <= {write_entry.period, write_entry.entry, write_word};
-                if (write_word) begin
-                    pw_din <= {write_entry.reply_last, write_entry.reply_first};
-                end else begin
-                    pw_din <= {write_entry.slot, 1'b1, write_entry.uf5, write_entry.long_reply, 3'd0, write_entry.index};
-                end
+            end
+        end
+    end
+
+    logic plan_word_clk;
+
+    rocs_clock_gate u_plan_word_clock_gate (
+        .clk(clk),
+        .enable((write_count != 2'd0) | ~rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(plan_word_clk)
+    );
+
+    always_ff @(posedge plan_word_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pw_addr <= 9'd0;
+            pw_din <= 32'd0;
+        end else begin
+            pw_addr <= {write_entry.period, write_entry.entry, write_word};
+            if (write_word) begin
+                pw_din <= {write_entry.reply_last, write_entry.reply_first};
+            end else begin
+                pw_din <= {write_entry.slot, 1'b1, write_entry.uf5, write_entry.long_reply, 3'd0, write_entry.index};
             end
         end
     end
@@ -633,32 +749,99 @@ module rocs_packer (
 
     // dwell status
     // one dwell sees at most 1024 candidates, so the candidate counts need 11 bits
-    always_ff @(posedge clk or negedge rst_n) begin
+    // one gate per count
+    logic cycle_clk;
+    logic in_beam_clk;
+    logic commit_clk;
+    logic deferred_drop_clk;
+    logic plan_full_drop_clk;
+
+    rocs_clock_gate u_cycle_clock_gate (
+        .clk(clk),
+        .enable(plan_start | dwell_active | ~rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(cycle_clk)
+    );
+
+    always_ff @(posedge cycle_clk or negedge rst_n) begin
         if (!rst_n) begin
             cycle_count <= 16'd0;
-            screen_cycles <= 16'd0;
-            in_beam_total <= 11'd0;
-            commit_total <= 11'd0;
-            deferred_drop_total <= 11'd0;
-            plan_full_drop_total <= 11'd0;
         end else if (plan_start) begin
             cycle_count <= 16'd0;
-            screen_cycles <= 16'd0;
+        end else begin
+            cycle_count <= cycle_count + 16'd1;
+        end
+    end
+
+    rocs_clock_gate u_in_beam_clock_gate (
+        .clk(clk),
+        .enable(plan_start | accept | ~rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(in_beam_clk)
+    );
+
+    always_ff @(posedge in_beam_clk or negedge rst_n) begin
+        if (!rst_n) begin
             in_beam_total <= 11'd0;
+        end else if (plan_start) begin
+            in_beam_total <= 11'd0;
+        end else begin
+            in_beam_total <= in_beam_total + 11'd1;
+        end
+    end
+
+    // the retire stage runs one cycle behind the decision, which cycle_count already lags by one
+    rocs_clock_gate u_commit_clock_gate (
+        .clk(clk),
+        .enable(plan_start | retire_commit | ~rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(commit_clk)
+    );
+
+    always_ff @(posedge commit_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            screen_cycles <= 16'd0;
             commit_total <= 11'd0;
+        end else if (plan_start) begin
+            screen_cycles <= 16'd0;
+            commit_total <= 11'd0;
+        end else begin
+            screen_cycles <= cycle_count;
+            commit_total <= commit_total + 11'd1;
+        end
+    end
+
+    rocs_clock_gate u_deferred_drop_clock_gate (
+        .clk(clk),
+        .enable(plan_start | deferred_full_drop | ~rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(deferred_drop_clk)
+    );
+
+    always_ff @(posedge deferred_drop_clk or negedge rst_n) begin
+        if (!rst_n) begin
             deferred_drop_total <= 11'd0;
+        end else if (plan_start) begin
+            deferred_drop_total <= 11'd0;
+        end else begin
+            deferred_drop_total <= deferred_drop_total + 11'd1;
+        end
+    end
+
+    rocs_clock_gate u_plan_full_drop_clock_gate (
+        .clk(clk),
+        .enable(plan_start | (plan_full & current_valid) | ~rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(plan_full_drop_clk)
+    );
+
+    always_ff @(posedge plan_full_drop_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            plan_full_drop_total <= 11'd0;
+        end else if (plan_start) begin
             plan_full_drop_total <= 11'd0;
         end else begin
-            cycle_count <= cycle_count + {15'd0, dwell_active};
-            in_beam_total <= in_beam_total + {10'd0, accept};
-            commit_total <= commit_total + {10'd0, retire_commit};
-            deferred_drop_total <= deferred_drop_total + {10'd0, deferred_full_drop};
-            plan_full_drop_total <= plan_full_drop_total + {10'd0, plan_full & current_valid};
-
-            // the retire stage runs one cycle behind the decision, which cycle_count already lags by one
-            if (retire_commit) begin
-                screen_cycles <= cycle_count;
-            end
+            plan_full_drop_total <= plan_full_drop_total + 11'd1;
         end
     end
 
@@ -667,8 +850,8 @@ module rocs_packer (
     assign deferred_drops = {5'd0, deferred_drop_total};
     assign plan_full_drops = {5'd0, plan_full_drop_total};
 
-    // entries per period
-    always_ff @(posedge clk or negedge rst_n) begin
+    // entries per period, on the gate of the commit count
+    always_ff @(posedge commit_clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < 16; i++) begin
                 entry_counts[i] <= 5'd0;
@@ -677,7 +860,7 @@ module rocs_packer (
             for (int i = 0; i < 16; i++) begin
                 entry_counts[i] <= 5'd0;
             end
-        end else if (retire_commit) begin
+        end else begin
             entry_counts[retire_period] <= {1'b0, retire_entry} + 5'd1;
         end
     end

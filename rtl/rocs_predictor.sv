@@ -1,7 +1,7 @@
 module rocs_predictor (
     input  logic         clk,
     input  logic         rst_n,
-    input  logic         test_mode,
+    input  logic         scan_enable,
 
     output logic         tf_men,
     output logic         tf_wen,
@@ -113,10 +113,13 @@ module rocs_predictor (
     logic [17:0]  window_end;
     logic         beyond_period;
 
+    logic         count_clk;
+    logic         address_clk;
+
     rocs_clock_gate u_screen_clock_gate (
         .clk         (clk),
-        .enable      (screen_busy),
-        .test_enable (test_mode),
+        .enable      (screen_busy | ~rst_n),
+        .test_enable (scan_enable),
         .gated_clk   (screen_clk)
     );
 
@@ -142,26 +145,38 @@ module rocs_predictor (
         if (!rst_n) begin
             screen_busy <= 1'b0;
             screen_done <= 1'b0;
-            screen_cycle <= 5'd0;
-            read_count <= 11'd0;
-            result_index <= 10'd0;
         end else begin
             screen_done <= last_result;
 
             if (screen_start & ~screen_busy) begin
                 screen_busy <= 1'b1;
-                screen_cycle <= 5'd0;
-                read_count <= 11'd0;
-                result_index <= 10'd0;
-            end else begin
-                if (last_result) begin
-                    screen_busy <= 1'b0;
-                end
-
-                screen_cycle <= screen_cycle + {4'd0, screen_busy};
-                read_count <= read_count + {10'd0, screen_issue};
-                result_index <= result_index + {9'd0, predicted_valid};
+            end else if (last_result) begin
+                screen_busy <= 1'b0;
             end
+        end
+    end
+
+    // screen counts
+    rocs_clock_gate u_count_clock_gate (
+        .clk         (clk),
+        .enable      (screen_start | screen_busy | predicted_valid | ~rst_n),
+        .test_enable (scan_enable),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            screen_cycle <= 5'd0;
+            read_count <= 11'd0;
+            result_index <= 10'd0;
+        end else if (screen_start & ~screen_busy) begin
+            screen_cycle <= 5'd0;
+            read_count <= 11'd0;
+            result_index <= 10'd0;
+        end else begin
+            screen_cycle <= screen_cycle + {4'd0, screen_busy};
+            read_count <= read_count + {10'd0, screen_issue};
+            result_index <= result_index + {9'd0, predicted_valid};
         end
     end
 
@@ -175,7 +190,6 @@ module rocs_predictor (
             product_valid <= 1'b0;
             predicted_valid <= 1'b0;
             seq_read_ready <= 1'b0;
-            seq_read_address <= 24'd0;
             host_write_ready <= 1'b0;
         end else begin
             fetch_screen <= screen_issue;
@@ -185,8 +199,23 @@ module rocs_predictor (
             product_valid <= elapsed_valid;
             predicted_valid <= product_valid;
             seq_read_ready <= fetch_sequencer;
-            seq_read_address <= tf_dout[23:0];
             host_write_ready <= host_grant;
+        end
+    end
+
+    // taken only for a sequencer read, the one cycle that the sequencer looks at it
+    rocs_clock_gate u_address_clock_gate (
+        .clk         (clk),
+        .enable      (fetch_sequencer | ~rst_n),
+        .test_enable (scan_enable),
+        .gated_clk   (address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seq_read_address <= 24'd0;
+        end else begin
+            seq_read_address <= tf_dout[23:0];
         end
     end
 

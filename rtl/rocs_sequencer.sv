@@ -1,6 +1,7 @@
 module rocs_sequencer (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
     input  logic        tx_rst_n,
     input  logic        sequencer_enable,
     input  logic [15:0] period_samples,
@@ -52,14 +53,22 @@ module rocs_sequencer (
   logic [15:0] next_phase_q;
   logic [15:0] last_phase_q;
   logic        boundary;
+  logic        phase_clk;
 
   assign boundary = sample_valid && next_phase_q == 16'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rocs_clock_gate u_phase_clock_gate (
+      .clk        (clk),
+      .enable     (sample_valid || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_phase_q <= '0;
       last_phase_q <= '0;
-    end else if (sample_valid) begin
+    end else begin
       last_phase_q <= next_phase_q;
       if (next_phase_q >= period_samples - 16'd1) begin
         next_phase_q <= '0;
@@ -111,6 +120,8 @@ module rocs_sequencer (
   logic [3:0]  open_period_q;
   logic [4:0]  open_count_q;
   logic        generation_q;
+  logic        counts_clk;
+  logic        open_clk;
 
   assign open_next = boundary && running_q && periods_left_q != 5'd0;
 
@@ -118,22 +129,13 @@ module rocs_sequencer (
     if (!rst_n) begin
       exec_select_q <= 1'b0;
       running_q <= 1'b0;
-      exec_counts_q <= '0;
-      periods_left_q <= '0;
       open_valid_q <= 1'b0;
-      open_period_q <= '0;
-      open_count_q <= '0;
       generation_q <= 1'b0;
     end else begin
       if (swap) begin
         exec_select_q <= !exec_select_q;
         running_q <= 1'b1;
-        exec_counts_q <= plan_entry_counts;
-        periods_left_q <= plan_period_count;
-      end else if (open_next) begin
-        exec_counts_q <= {5'd0, exec_counts_q[79:5]};
-        periods_left_q <= periods_left_q - 5'd1;
-      end else if (boundary) begin
+      end else if (boundary && !open_next) begin
         running_q <= 1'b0;
       end
 
@@ -141,11 +143,43 @@ module rocs_sequencer (
         generation_q <= !generation_q;
         open_valid_q <= open_next;
       end
+    end
+  end
 
-      if (open_next) begin
-        open_period_q <= open_valid_q ? open_period_q + 4'd1 : 4'd0;
-        open_count_q <= exec_counts_q[4:0];
-      end
+  rocs_clock_gate u_counts_clock_gate (
+      .clk        (clk),
+      .enable     (swap || open_next || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (counts_clk)
+  );
+
+  always_ff @(posedge counts_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exec_counts_q <= '0;
+      periods_left_q <= '0;
+    end else if (swap) begin
+      exec_counts_q <= plan_entry_counts;
+      periods_left_q <= plan_period_count;
+    end else begin
+      exec_counts_q <= {5'd0, exec_counts_q[79:5]};
+      periods_left_q <= periods_left_q - 5'd1;
+    end
+  end
+
+  rocs_clock_gate u_open_clock_gate (
+      .clk        (clk),
+      .enable     (open_next || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (open_clk)
+  );
+
+  always_ff @(posedge open_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_period_q <= '0;
+      open_count_q <= '0;
+    end else begin
+      open_period_q <= open_valid_q ? open_period_q + 4'd1 : 4'd0;
+      open_count_q <= exec_counts_q[4:0];
     end
   end
 
@@ -193,6 +227,7 @@ module rocs_sequencer (
   logic        result_generation_q;
   logic [31:0] dout0_q;
   logic [31:0] dout1_q;
+  logic        dout_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -204,8 +239,6 @@ module rocs_sequencer (
       access_generation_q <= 1'b0;
       result_kind_q <= READ_NONE;
       result_generation_q <= 1'b0;
-      dout0_q <= '0;
-      dout1_q <= '0;
     end else begin
       read_men_q <= read_kind != READ_NONE;
       read_address_q <= read_address;
@@ -215,6 +248,22 @@ module rocs_sequencer (
       access_generation_q <= issue_generation_q;
       result_kind_q <= access_kind_q;
       result_generation_q <= access_generation_q;
+    end
+  end
+
+  // taken only for a read result, the one cycle that uses them
+  rocs_clock_gate u_dout_clock_gate (
+      .clk        (clk),
+      .enable     (access_kind_q != READ_NONE || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dout0_q <= '0;
+      dout1_q <= '0;
+    end else begin
       dout0_q <= pr_dout0;
       dout1_q <= pr_dout1;
     end
@@ -244,17 +293,35 @@ module rocs_sequencer (
                         && access_kind_q != READ_FIRST
                         && result_kind_q != READ_FIRST;
 
+  logic        first_result;
+  logic        first_clk;
+
+  assign first_result = result_kind_q == READ_FIRST && result_generation_q == generation_q;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_valid_q <= 1'b0;
+    end else if (boundary) begin
+      first_valid_q <= 1'b0;
+    end else if (first_result) begin
+      first_valid_q <= 1'b1;
+    end
+  end
+
+  rocs_clock_gate u_first_clock_gate (
+      .clk        (clk),
+      .enable     ((first_result && !boundary) || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (first_clk)
+  );
+
+  always_ff @(posedge first_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first_slot_q <= '0;
       first_uf5_q <= 1'b0;
       first_long_q <= 1'b0;
       first_index_q <= '0;
-    end else if (boundary) begin
-      first_valid_q <= 1'b0;
-    end else if (result_kind_q == READ_FIRST && result_generation_q == generation_q) begin
-      first_valid_q <= 1'b1;
+    end else begin
       first_slot_q <= result_data[31:16];
       first_uf5_q <= result_data[14];
       first_long_q <= result_data[13];
@@ -282,23 +349,46 @@ module rocs_sequencer (
                    && crc_count_q == 6'd0
                    && last_phase_q >= next_slot_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic        next_result;
+  logic        next_clk;
+
+  assign next_result = result_kind_q == READ_NEXT && result_generation_q == generation_q;
+
+  rocs_clock_gate u_next_clock_gate (
+      .clk        (clk),
+      .enable     (boundary || next_result || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (next_clk)
+  );
+
+  always_ff @(posedge next_clk or negedge rst_n) begin
     if (!rst_n) begin
-      next_valid_q <= 1'b0;
-      next_fetch_q <= 1'b0;
-      next_entry_q <= '0;
       next_slot_q <= '0;
       next_uf5_q <= 1'b0;
       next_long_q <= 1'b0;
       next_index_q <= '0;
     end else if (boundary) begin
-      next_valid_q <= open_next && first_valid_q;
-      next_fetch_q <= open_next && exec_counts_q[4:0] != 5'd0 && !first_valid_q;
-      next_entry_q <= '0;
       next_slot_q <= first_slot_q;
       next_uf5_q <= first_uf5_q;
       next_long_q <= first_long_q;
       next_index_q <= first_index_q;
+    end else begin
+      next_slot_q <= result_data[31:16];
+      next_uf5_q <= result_data[14];
+      next_long_q <= result_data[13];
+      next_index_q <= result_data[9:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_valid_q <= 1'b0;
+      next_fetch_q <= 1'b0;
+      next_entry_q <= '0;
+    end else if (boundary) begin
+      next_valid_q <= open_next && first_valid_q;
+      next_fetch_q <= open_next && exec_counts_q[4:0] != 5'd0 && !first_valid_q;
+      next_entry_q <= '0;
     end else begin
       if (trigger) begin
         next_valid_q <= 1'b0;
@@ -310,12 +400,8 @@ module rocs_sequencer (
         next_fetch_q <= 1'b0;
       end
 
-      if (result_kind_q == READ_NEXT && result_generation_q == generation_q) begin
+      if (next_result) begin
         next_valid_q <= 1'b1;
-        next_slot_q <= result_data[31:16];
-        next_uf5_q <= result_data[14];
-        next_long_q <= result_data[13];
-        next_index_q <= result_data[9:0];
       end
     end
   end
@@ -336,23 +422,37 @@ module rocs_sequencer (
                        && (fold_pending_q || next_valid_q)
                        && !boundary
                        && !seq_read_valid_q;
+  logic        index_clk;
+
   assign address_grant = address_request && !uplink_read && !seq_read_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seq_read_valid_q <= 1'b0;
+    end else if (uplink_read || address_grant) begin
+      seq_read_valid_q <= 1'b1;
+    end else if (seq_read_ready) begin
+      seq_read_valid_q <= 1'b0;
+    end
+  end
+
+  rocs_clock_gate u_index_clock_gate (
+      .clk        (clk),
+      .enable     (uplink_read || address_grant || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (index_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
       seq_read_index_q <= '0;
       seq_read_match_q <= 1'b0;
     end else if (uplink_read) begin
-      seq_read_valid_q <= 1'b1;
       seq_read_index_q <= fold_pending_q ? pending_index_q : next_index_q;
       seq_read_match_q <= 1'b0;
-    end else if (address_grant) begin
-      seq_read_valid_q <= 1'b1;
+    end else begin
       seq_read_index_q <= address_index;
       seq_read_match_q <= 1'b1;
-    end else if (seq_read_ready) begin
-      seq_read_valid_q <= 1'b0;
     end
   end
 
@@ -365,23 +465,41 @@ module rocs_sequencer (
   logic [23:0] address_q;
   logic        fold;
   logic        address_stale;
+  logic        address_arrival;
+  logic        address_clk;
 
   assign fold = fold_pending_q && !uplink_pending_q && crc_count_q == 6'd0 && address_state_q == ADDRESS_FULL;
   assign address_stale = boundary && !fold_pending_q;
+
+  // an uplink read starts only from the empty state, so it never meets an arrival
+  assign address_arrival = address_state_q == ADDRESS_READING && seq_read_ready && !seq_read_match_q;
+
+  rocs_clock_gate u_address_clock_gate (
+      .clk        (clk),
+      .enable     (address_arrival || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      address_q <= '0;
+    end else begin
+      address_q <= seq_read_address;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       address_state_q <= ADDRESS_EMPTY;
       address_discard_q <= 1'b0;
-      address_q <= '0;
       fold_pending_q <= 1'b0;
     end else begin
       if (uplink_read) begin
         address_state_q <= ADDRESS_READING;
-      end else if (address_state_q == ADDRESS_READING && seq_read_ready && !seq_read_match_q) begin
+      end else if (address_arrival) begin
         address_state_q <= (address_discard_q || address_stale) ? ADDRESS_EMPTY : ADDRESS_FULL;
         address_discard_q <= 1'b0;
-        address_q <= seq_read_address;
       end else if (fold) begin
         address_state_q <= ADDRESS_EMPTY;
       end else if (address_stale) begin
@@ -458,22 +576,36 @@ module rocs_sequencer (
   logic        tx_active_q;
   logic [8:0]  tx_tick_q;
   logic        consume;
+  logic        pending_clk;
 
   assign consume = tx_update && uplink_pending_q && (!tx_active_q || tx_tick_q == LAST_TICK);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       uplink_pending_q <= 1'b0;
+    end else if (trigger) begin
+      uplink_pending_q <= 1'b1;
+    end else if (consume) begin
+      uplink_pending_q <= 1'b0;
+    end
+  end
+
+  rocs_clock_gate u_pending_clock_gate (
+      .clk        (clk),
+      .enable     (trigger || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pending_uf5_q <= 1'b0;
       pending_long_q <= 1'b0;
       pending_index_q <= '0;
-    end else if (trigger) begin
-      uplink_pending_q <= 1'b1;
+    end else begin
       pending_uf5_q <= next_uf5_q;
       pending_long_q <= next_long_q;
       pending_index_q <= next_index_q;
-    end else if (consume) begin
-      uplink_pending_q <= 1'b0;
     end
   end
 
@@ -519,13 +651,12 @@ module rocs_sequencer (
     end
   end
 
+  logic        tick_clk;
+  logic        message_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_data_q <= 4'b0000;
-      tx_active_q <= 1'b0;
-      tx_tick_q <= '0;
-      chip_step_q <= '0;
-      message_q <= '0;
       crc_count_q <= '0;
     end else begin
       tx_data_q <= tx_data_d;
@@ -542,33 +673,61 @@ module rocs_sequencer (
       end
 
       if (consume) begin
-        tx_active_q <= 1'b1;
-        tx_tick_q <= '0;
-      end else if (tx_update && tx_active_q) begin
-        if (tx_tick_q == LAST_TICK) begin
-          tx_active_q <= 1'b0;
-        end else begin
-          tx_tick_q <= tick_next;
-        end
-        if (tick_next == 9'd105 || chip_step_q == 3'd4) begin
-          chip_step_q <= 3'd0;
-        end else begin
-          chip_step_q <= chip_step_q + 3'd1;
-        end
-      end
-
-      // rotating the data field through the crc leaves it in place after 32 steps
-      if (consume) begin
-        message_q <= {data_field, 24'd0};
         crc_count_q <= 6'd32;
       end else if (crc_count_q != 6'd0) begin
-        message_q <= {message_q[54:24], message_q[55], crc_next};
         crc_count_q <= crc_count_q - 6'd1;
-      end else if (fold) begin
-        message_q[23:0] <= message_q[23:0] ^ address_q;
-      end else if (chip_edge) begin
-        message_q <= {message_q[54:0], 1'b0};
       end
+    end
+  end
+
+  rocs_clock_gate u_tick_clock_gate (
+      .clk        (clk),
+      .enable     (consume || (tx_update && tx_active_q) || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (tick_clk)
+  );
+
+  always_ff @(posedge tick_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_active_q <= 1'b0;
+      tx_tick_q <= '0;
+      chip_step_q <= '0;
+    end else if (consume) begin
+      tx_active_q <= 1'b1;
+      tx_tick_q <= '0;
+    end else begin
+      if (tx_tick_q == LAST_TICK) begin
+        tx_active_q <= 1'b0;
+      end else begin
+        tx_tick_q <= tick_next;
+      end
+      if (tick_next == 9'd105 || chip_step_q == 3'd4) begin
+        chip_step_q <= 3'd0;
+      end else begin
+        chip_step_q <= chip_step_q + 3'd1;
+      end
+    end
+  end
+
+  // rotating the data field through the crc leaves it in place after 32 steps
+  rocs_clock_gate u_message_clock_gate (
+      .clk        (clk),
+      .enable     (consume || crc_count_q != 6'd0 || fold || chip_edge || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (message_clk)
+  );
+
+  always_ff @(posedge message_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      message_q <= '0;
+    end else if (consume) begin
+      message_q <= {data_field, 24'd0};
+    end else if (crc_count_q != 6'd0) begin
+      message_q <= {message_q[54:24], message_q[55], crc_next};
+    end else if (fold) begin
+      message_q[23:0] <= message_q[23:0] ^ address_q;
+    end else begin
+      message_q <= {message_q[54:0], 1'b0};
     end
   end
 

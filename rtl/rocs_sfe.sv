@@ -1,6 +1,7 @@
 module rocs_sfe (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
     input  logic        adc_clk,
     input  logic        adc_rst_n,
     input  logic [9:0]  adc_sum,
@@ -102,23 +103,22 @@ module rocs_sfe (
     assign overrun_jump = (read_phase == 2'd0) && (fill > 8'd224);
     assign sequence_error = (read_phase == 2'd3) && (received_sequence != expected_sequence);
 
+    logic        pointer_clk;
+    logic        sample_clk;
+    logic        sequence_clk;
+    logic        overrun_clk;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_phase <= 2'd0;
-            read_pointer <= '0;
             dl_b_men <= 1'b0;
             dl_b_ren <= 1'b0;
-            dl_b_addr <= '0;
         end else begin
             case (read_phase)
                 2'd0: begin
-                    if (overrun_jump) begin
-                        read_pointer <= write_pointer_seen;
-                    end else if (fill != '0) begin
+                    if (!overrun_jump && (fill != '0)) begin
                         dl_b_men <= 1'b1;
                         dl_b_ren <= 1'b1;
-                        dl_b_addr <= read_pointer;
-                        read_pointer <= read_pointer + 8'd1;
                         read_phase <= 2'd1;
                     end
                 end
@@ -137,40 +137,86 @@ module rocs_sfe (
         end
     end
 
+    rocs_clock_gate u_pointer_clock_gate (
+        .clk(clk),
+        .enable(((read_phase == 2'd0) && (overrun_jump || (fill != '0))) || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_pointer <= '0;
+            dl_b_addr <= '0;
+        end else if (overrun_jump) begin
+            read_pointer <= write_pointer_seen;
+        end else begin
+            dl_b_addr <= read_pointer;
+            read_pointer <= read_pointer + 8'd1;
+        end
+    end
+
     // sample delivery
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sample_valid <= 1'b0;
+        end else begin
+            sample_valid <= (read_phase == 2'd2);
+        end
+    end
+
+    rocs_clock_gate u_sample_clock_gate (
+        .clk(clk),
+        .enable((read_phase == 2'd2) || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(sample_clk)
+    );
+
+    always_ff @(posedge sample_clk or negedge rst_n) begin
+        if (!rst_n) begin
             sample_sum <= '0;
             sample_ratio <= '0;
             received_sequence <= '0;
             // all ones, so that the first delivered sample is time 0
             sample_time <= '1;
         end else begin
-            sample_valid <= (read_phase == 2'd2);
-            if (read_phase == 2'd2) begin
-                sample_sum <= dl_b_dout[9:0];
-                sample_ratio <= dl_b_dout[19:10];
-                received_sequence <= dl_b_dout[31:20];
-                sample_time <= sample_time + 32'd1;
-            end
+            sample_sum <= dl_b_dout[9:0];
+            sample_ratio <= dl_b_dout[19:10];
+            received_sequence <= dl_b_dout[31:20];
+            sample_time <= sample_time + 32'd1;
         end
     end
 
     // overrun accounting
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    rocs_clock_gate u_sequence_clock_gate (
+        .clk(clk),
+        .enable((read_phase == 2'd3) || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(sequence_clk)
+    );
+
+    always_ff @(posedge sequence_clk or negedge rst_n) begin
         if (!rst_n) begin
             expected_sequence <= '0;
+        end else begin
+            expected_sequence <= received_sequence + 12'd1;
+        end
+    end
+
+    rocs_clock_gate u_overrun_clock_gate (
+        .clk(clk),
+        .enable(((overrun_jump || sequence_error) && (overrun_count != 16'hFFFF)) || !rst_n),
+        .test_enable(scan_enable),
+        .gated_clk(overrun_clk)
+    );
+
+    always_ff @(posedge overrun_clk or negedge rst_n) begin
+        if (!rst_n) begin
             overrun_count <= '0;
         end else begin
-            if (read_phase == 2'd3) begin
-                expected_sequence <= received_sequence + 12'd1;
-            end
-            if ((overrun_jump || sequence_error) && (overrun_count != 16'hFFFF)) begin
-                overrun_count <= overrun_count + 16'd1;
-            end
+            overrun_count <= overrun_count + 16'd1;
         end
     end
 

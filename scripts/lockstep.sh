@@ -77,11 +77,13 @@ build() {
     local threads=$3
     if [ "$simulator" = icarus ]; then
         iverilog -g2012 -s lockstep_tb -o "$folder/lockstep" \
-            tests/lockstep_tb.sv tests/rocs_packer_previous.sv "$packer" > "$folder/build.log" 2>&1
+            tests/lockstep_tb.sv tests/rocs_packer_previous.sv "$packer" rtl/rocs_clock_gate.sv tests/sg13g2_slgcp_1.sv \
+            > "$folder/build.log" 2>&1
     else
         verilator --binary --timing -j "$threads" --x-initial unique --top-module lockstep_tb \
             -Mdir "$folder/obj" -o ../lockstep \
-            tests/lockstep_tb.sv tests/rocs_packer_previous.sv "$packer" > "$folder/build.log" 2>&1
+            tests/lockstep_tb.sv tests/rocs_packer_previous.sv "$packer" rtl/rocs_clock_gate.sv tests/sg13g2_slgcp_1.sv \
+            > "$folder/build.log" 2>&1
     fi
 }
 export -f build

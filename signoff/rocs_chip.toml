@@ -67,6 +67,12 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# writes to every unmapped and read-only address, which must leave each register as written
+[[extra_bench]]
+top = "rocs_registers_tb"
+files = ["tests/rocs_registers_tb.sv"]
+plusargs = ["+test=registers"]
+
 # scan flops, the scan-enable net and the chain links are added by the flow
 [[inserted]]
 hold = { test_mode = 0 }
@@ -118,7 +124,7 @@ reason = "hin_data[8] is the scan enable in test mode and picks the scan input o
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_hostif.u_input.entries[*][*]_reg"]
+from = ["u_core.u_hostif.u_input.entries[*]_reg"]
 reason = "input FIFO words are read only behind the synchronized Gray write pointer, which advances after the word is written"
 
 [[crossing]]

@@ -92,6 +92,7 @@ module lockstep_tb;
     rocs_packer u_design (
         .clk               (clk),
         .rst_n             (rst_n),
+        .scan_enable       (1'b0),
         .cand_valid        (cand_valid),
         .cand_index        (cand_index),
         .cand_long         (cand_long),
