@@ -414,10 +414,122 @@ Clock tree
 The ``clk`` pad is in the northeast corner and most of its loads (decoders, reply buffers,
 delay line) are in the far west. A pre-placed trunk of spread clock buffers runs from the pad
 to the centre of the sinks on Metal4 and Metal5 at double width and spacing, followed by a
-balanced H-tree over the core and clustered leaves of at most eight loads, which is the IHP
-fanout limit. Decap cells are placed beside the trunk buffers. Insertion delay must stay
-within 3.5 ns from the clock pad and skew within 0.6 ns at the slow corner. Each decoder,
-the predictor's datapath and the BIST engine sit behind a clock gate with a test enable.
+balanced H-tree over the core whose leaves take at most eight loads, which is the IHP fanout
+limit. Decap cells are placed beside the trunk buffers. Insertion delay must stay within 3.5
+ns from the clock pad and skew within 0.6 ns at the slow corner.
+
+Below the tree every register sits two cells below a tree leaf. A gated register sits below
+a copy of its group's clock gate and a leaf buffer. A free-running register in a gated clock
+(``clk`` and ``hin_clk``) sits below a gate cell held open by a tie cell and a leaf buffer,
+so both kinds meet the same cells with the same loads and the tree is balanced by structure.
+The gate cell has drive strength 1 and cannot be sized, so each gate is copied once for each
+group of at most eight of its registers spanning at most 120 um in width plus height, and
+each copy drives one leaf buffer at the centre of its group. Groups are formed by halving
+along the longer side, which keeps the copies' loads within one register of each other. Leaf
+buffers start at ``sg13g2_buf_1`` and step up until their clock slew at the slow corner is
+at most 0.16 ns on placement parasitics. Balance buffers (``sg13g2_buf_1``) in front of a
+copy or an open gate trim what the structure leaves. The host output registers and the
+``hout_clk`` buffer hang on a branch of their own beside a tree leaf, one level above the
+leaf buffers elsewhere, because their leaves spread along 1.7 mm of pads.
+
+Clock gating
+------------
+
+Every register group with a load enable of eight bits or more is clocked through
+``rocs_clock_gate``, the wrapper of the kit's latch-based gate ``sg13g2_slgcp_1``. A group has
+one gate and a register has at most one, so the group loads on every gated edge and needs no
+hold multiplexer. Where a unit has an enable of its own (a decoder's reply, the BIST engine's
+run), it is folded into the group's enable rather than placed as a second gate in series. A
+decoder keeps its unit gate only for its pipeline flags and the divider's state, and the
+predictor's screen gate covers the pipeline that loads in every screen cycle.
+
+Every gate's enable includes its domain's synchronized reset, so each gate is open while its
+domain is in reset. A reset that is low from power-up has no falling edge, and in gate
+simulation a flop behind a closed gate would then keep its random start. Registers without a
+reset behind such a gate load their data input during reset, which no port can observe.
+
+Register files have one gate for each word: the packer's input queue (8 words of 46 bits),
+deferred list (32 of 41), windows (16 of 34) and plan write queue (2 of 68), the host input
+FIFO (32 of 17) and the host output word buffer (2 of 32). The write-address decode is needed
+either way, and a write then clocks one word instead of the whole file. A few registers that
+are loaded every cycle but read only behind a qualifier are clocked only when that qualifier
+follows: the target address returned to the sequencer, the sequencer's two plan outputs, the
+assembler's reply-buffer words and the host output side's queue word. The report queue's
+write address and data are clocked only for a write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Unit
+     - Gates
+     - Groups
+   * - each decoder
+     - 14
+     - detector history, reply sequence, arrival, sample, product, half sums, product sums,
+       bit decision, reply totals, divider steps, bit index, bit record, summary, unit
+   * - sample front end
+     - 4
+     - read pointer, sample, expected sequence, overrun count
+   * - predictor
+     - 3
+     - screen pipeline, screen counts, sequencer address
+   * - packer
+     - 69
+     - words of the queues, windows and write queue, both queue fronts and the entries behind
+       them, stage-6 input, plan word, dwell counts
+   * - sequencer
+     - 11
+     - period phase, plan counts, open period, plan outputs, first and next entry, address
+       index, uplink address, uplink request, tick, message
+   * - packet interface
+     - 69
+     - input FIFO words, input framing, write pointer, drop count, read pointer and entry,
+       header, payload, apply stage, beam, six configuration registers, seven event counters,
+       running range drops, dwell status, report setup, register report, reply report,
+       match answer, record reads, buffer words, record collection, queue write, queue write
+       pointer, read pointer, queue word, output word buffer, low half
+   * - BIST engine
+     - 1
+     - whole engine
+
+Every gate's test enable (``SCE``) is the scan enable, the output of ``u_scan_enable``. In
+shift every gate is open and every scan flop shifts. A scan capture and a BIST run with
+``test_mode`` at 1 and ``hin_data[8]`` low keep the functional enables. Capture therefore
+also tests each gate's enable logic and latch, because a gated flop captures only when the
+enable formed from the shifted state is true. The gates' test-enable pins and the
+scan-enable path are covered by shift alone.
+
+These registers stay on free-running clocks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Registers
+     - Reason
+   * - synchronizer stages (``rocs_sync``) and the registers that sample them each cycle
+     - a crossing must be sampled on every edge of its receiving clock
+   * - reset synchronizers and the transmitter reset delay
+     - they act while their domain is in reset and from any start
+   * - host output registers (``hout_valid``, ``hout_data``, ``low_pending``, ``gap``)
+     - they share the leaf of the ``hout_clk`` forwarding buffer, which sets the host timing
+   * - transmitter clock divider and ``tx_data`` registers
+     - the forwarded ``tx_clk`` branch and its data path keep their timing
+   * - TAP
+     - test logic on ``tck``, which is not scanned
+   * - packer stage-6 loop (slot, sums, compare results, period and placed count) and retire
+       stage
+     - loaded every cycle, and the placed count's enable ends at the one-cycle commit, which
+       a gate's earlier clock would shorten further
+   * - ADC capture and delay-line write sequence
+     - loaded in every ``adc_clk`` cycle
+   * - sequencer's window match (``rocs_sequencer_windows``: claim records, period context,
+       search and match registers)
+     - the four-state check elaborates this module on its own and has no gate wrapper
+       there, and its registers keep their hold multiplexers
+   * - pipeline tags, valid flags, states and other groups under eight bits
+     - too small to pay for a gate and its leaf buffer
 
 Power grid and IR drop
 ----------------------

@@ -97,30 +97,7 @@ for {set stage 0} {$stage <= $stages} {incr stage} {
     set input_net $output_net
 }
 set tap_net $input_net
-set gates {}
-foreach iterm $sinks {
-    if {[string match sg13g2_*lgcp_* [[[$iterm getInst] getMaster] getName]]} {
-        lappend gates $iterm
-    } else {
-        $iterm connect $tap_net
-    }
-}
-
-# clock gates on a tap of their own
-# a gated branch adds the gate and a tree of its own, so the gates hang directly on a sibling of the tap, with no tree between, to come out level with the ungated registers
-if {[llength $gates]} {
-    set buffer [odb::dbInst_create $block $buffer_master clock_gate_tap]
-    set gate_net [odb::dbNet_create $block clock_gate_tap_net]
-    $gate_net setSigType CLOCK
-    [$buffer findITerm A] connect [lindex $trunk_nets end]
-    [$buffer findITerm X] connect $gate_net
-    lassign [[lindex $trunk_buffers end] getLocation] x y
-    $buffer setLocation [expr {$x + 4 * [$buffer_master getWidth]}] $y
-    $buffer setPlacementStatus PLACED
-    lappend trunk_buffers $buffer
-    foreach iterm $gates { $iterm connect $gate_net }
-    lappend trunk_nets $gate_net
-}
+foreach iterm $sinks { $iterm connect $tap_net }
 
 # decap beside each trunk buffer
 # the buffers are legalized with padding the width of a decap on either side, so the decaps then drop into free sites
@@ -154,18 +131,178 @@ foreach net [lrange $trunk_nets 1 end] {
 set_dont_touch [get_nets [lmap net $trunk_nets {$net getName}]]
 set_dont_touch [get_cells $buffer_names]
 
-# trees below the tap, below the clock gates and on the other clocks
-# the tree builder is given these nets, so that it leaves the trunk alone
+# host output registers
+# each host output pad is driven by its register through three delay cells
+set host_registers {}
+foreach bterm [$block getBTerms] {
+    if {![string match hout_* [$bterm getName]] || [$bterm getName] eq "hout_clk"} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+        set pad_input [[$iterm getInst] findITerm c2p]
+        if {$pad_input eq "NULL"} continue
+        set register [[[$pad_input getNet] getFirstOutput] getInst]
+        while {[$register findITerm CLK] eq "NULL"} {
+            set register [[[[$register findITerm A] getNet] getFirstOutput] getInst]
+        }
+        lappend host_registers [$register getName]
+    }
+}
+if {[llength $host_registers] != 17} { error "found [llength $host_registers] host output registers, not 17" }
+
+# clock gates beside their registers
+# the gate cell has drive strength 1, so every gate is cloned once for each leaf of its registers, and each clone drives one leaf buffer at the centre of its registers
+# the registers are split by halving along the longer side, which keeps the clones' loads within one register of each other
+# a group wider than the leaf reach is halved again
+proc split_sinks {entries parts} {
+    set xs [lmap entry $entries {lindex $entry 1}]
+    set ys [lmap entry $entries {lindex $entry 2}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$parts <= 1 && ([llength $entries] == 1 || $span <= $::leaf_reach * $::dbu)} { return [list [lmap entry $entries {lindex $entry 0}]] }
+    set parts [expr {max($parts, 2)}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set ordered [lsort -integer -index $axis $entries]
+    set first [expr {$parts / 2}]
+    set cut [expr {round([llength $ordered] * double($first) / $parts)}]
+    return [concat [split_sinks [lrange $ordered 0 [expr {$cut - 1}]] $first] [split_sinks [lrange $ordered $cut end] [expr {$parts - $first}]]]
+}
+
+proc place_at {inst x y} {
+    global core
+    set master [$inst getMaster]
+    set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+
+
+set gated_leaf_master [[ord::get_db] findMaster $gated_leaf_buffer]
+set gate_clones 0
+set gated_leaves {}
+set gated_roots {}
+foreach gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} continue
+    lappend gated_roots [[[$gate findITerm CLK] getNet] getName]
+    set output_net [[$gate findITerm GCLK] getNet]
+    set entries {}
+    foreach iterm [$output_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend entries [list $iterm $x $y]
+    }
+    set groups [split_sinks $entries [expr {([llength $entries] + $leaf_fanout - 1) / $leaf_fanout}]]
+    set index 0
+    foreach group $groups {
+        if {$index == 0} {
+            set clone $gate
+        } else {
+            set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_clone_$index]
+            foreach pin {CLK GATE} { [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            # the test enable comes from the scan-enable leaf of one of the clone's own registers, which lies beside it
+            set enable_net [[$gate findITerm SCE] getNet]
+            foreach iterm $group {
+                set register_enable [[$iterm getInst] findITerm SCE]
+                if {$register_enable ne "NULL" && [$register_enable getNet] ne "NULL"} {
+                    set enable_net [$register_enable getNet]
+                    break
+                }
+            }
+            set kept [$enable_net isDoNotTouch]
+            $enable_net setDoNotTouch 0
+            [$clone findITerm SCE] connect $enable_net
+            $enable_net setDoNotTouch $kept
+            set clone_net [odb::dbNet_create $block [$gate getName]_clone_${index}_clock]
+            $clone_net setSigType CLOCK
+            [$clone findITerm GCLK] connect $clone_net
+            incr gate_clones
+        }
+        set leaf [odb::dbInst_create $block $gated_leaf_master clock_gated_leaf_[llength $gated_leaves]]
+        set leaf_net [odb::dbNet_create $block clock_gated_leaf_net_[llength $gated_leaves]]
+        $leaf_net setSigType CLOCK
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        [$leaf findITerm A] connect [[$clone findITerm GCLK] getNet]
+        [$leaf findITerm X] connect $leaf_net
+        set centre_x [expr {$sum_x / [llength $group]}]
+        set centre_y [expr {$sum_y / [llength $group]}]
+        place_at $leaf $centre_x $centre_y
+        place_at $clone [expr {$centre_x - [$gated_leaf_master getWidth]}] $centre_y
+        lappend gated_leaves $leaf
+        incr index
+    }
+}
+set gated_roots [lsort -unique $gated_roots]
+
+# ungated registers in a gated tree
+# a gated register sits two cells below its tree leaf, a clone and a leaf buffer, so the ungated registers of the same clock take the same two cells: a gate cell held open by a tie cell and a leaf buffer
+# the host output registers keep their own branch below
+set head_master [lindex [lmap gate [$block getInsts] {expr {[string match sg13g2_*lgcp_* [[$gate getMaster] getName]] ? [$gate getMaster] : [continue]}}] 0]
+set tie_master [[ord::get_db] findMaster [lindex $tie_high 0]]
+set ungated_heads 0
+foreach root $gated_roots {
+    set net [$block findNet $root]
+    set entries {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] || [$inst getName] in $host_registers} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend entries [list $iterm $x $y]
+    }
+    if {![llength $entries]} continue
+    foreach group [split_sinks $entries [expr {([llength $entries] + $leaf_fanout - 1) / $leaf_fanout}]] {
+        set head [odb::dbInst_create $block $head_master clock_ungated_head_$ungated_heads]
+        set tie [odb::dbInst_create $block $tie_master clock_ungated_tie_$ungated_heads]
+        set tie_net [odb::dbNet_create $block clock_ungated_tie_net_$ungated_heads]
+        [$tie findITerm [lindex $tie_high 1]] connect $tie_net
+        [$head findITerm GATE] connect $tie_net
+        [$head findITerm SCE] connect $tie_net
+        [$head findITerm CLK] connect $net
+        set head_net [odb::dbNet_create $block clock_ungated_head_net_$ungated_heads]
+        $head_net setSigType CLOCK
+        [$head findITerm GCLK] connect $head_net
+        set leaf [odb::dbInst_create $block $gated_leaf_master clock_ungated_leaf_$ungated_heads]
+        set leaf_net [odb::dbNet_create $block clock_ungated_leaf_net_$ungated_heads]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $head_net
+        [$leaf findITerm X] connect $leaf_net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $group {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $leaf_net
+        }
+        set centre_x [expr {$sum_x / [llength $group]}]
+        set centre_y [expr {$sum_y / [llength $group]}]
+        place_at $leaf $centre_x $centre_y
+        place_at $head [expr {$centre_x - [$gated_leaf_master getWidth]}] $centre_y
+        place_at $tie [expr {$centre_x - [$gated_leaf_master getWidth] - [$head_master getWidth]}] $centre_y
+        lappend gated_leaves $leaf
+        incr ungated_heads
+    }
+}
+puts "ungated register groups given an open gate and a leaf buffer: $ungated_heads"
+puts "clock gate clones: $gate_clones, gated leaf buffers [llength $gated_leaves]"
+detailed_placement
+
+# trees below the tap and on the other clocks
+# the tree builder is given these nets, so that it leaves the trunk and the gated leaves alone
 # its buffers stay where the tree puts them and are legalized afterwards, because moving them clear of the macros left leaves up to 1 mm from their registers
 set clock_nets [list [$tap_net getName]]
-foreach iterm $gates {
-    lappend clock_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
-}
 foreach port {adc_clk hin_clk tck} {
     lappend clock_nets [[[pad_output_of $port] getNet] getName]
 }
 clock_tree_synthesis -clk_nets [join $clock_nets " "] -root_buf $tree_root_buffer -buf_list $tree_buffers \
-    -sink_clustering_enable -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $leaf_diameter \
+    -sink_clustering_enable -sink_clustering_size $leaf_fanout -sink_clustering_max_diameter $head_diameter \
     -distance_between_buffers $tree_buffer_distance -apply_ndr none -dont_use_dummy_load -no_insertion_delay -repair_clock_nets -no_obstruction_aware
 
 # a leaf buffer on a clock net, placed at the centre of the clock pins that it takes over
@@ -189,23 +326,6 @@ proc add_leaf {name master parent iterms} {
     $leaf setPlacementStatus PLACED
 }
 
-# host output registers
-# each host output pad is driven by its register through three delay cells
-set host_registers {}
-foreach bterm [$block getBTerms] {
-    if {![string match hout_* [$bterm getName]] || [$bterm getName] eq "hout_clk"} continue
-    foreach iterm [[$bterm getNet] getITerms] {
-        set pad_input [[$iterm getInst] findITerm c2p]
-        if {$pad_input eq "NULL"} continue
-        set register [[[$pad_input getNet] getFirstOutput] getInst]
-        while {[$register findITerm CLK] eq "NULL"} {
-            set register [[[[$register findITerm A] getNet] getFirstOutput] getInst]
-        }
-        lappend host_registers [$register getName]
-    }
-}
-if {[llength $host_registers] != 17} { error "found [llength $host_registers] host output registers, not 17" }
-
 # registers on branch buffers
 # the tree builder hangs a few registers straight on buffers that also feed lower levels, which clocks them a level early through a long wire, so they get a leaf buffer of their own at their centre
 set extra_leaves 0
@@ -213,6 +333,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_buffers} continue
+    if {[string match clock_*gated_leaf_* [[$driver getInst] getName]]} continue
     set registers {}
     set branches 0
     foreach iterm [$net getITerms] {
@@ -231,12 +352,10 @@ puts "leaf buffers for registers on branch buffers: $extra_leaves"
 
 # host output branch
 # the host output registers and the forwarding buffer of hout_clk share the leaves of one branch, so hout_clk leaves with the registers' own clock
-# the branch hangs one level higher than the leaves that it replaces, because its leaves spread along 1.7 mm of pads and its long wires took that level's delay (0.32 ns late at the same depth)
+# the branch hangs beside the tree leaf that it replaces, one level above the registers' leaf buffers elsewhere, because its leaves spread along 1.7 mm of pads and its long wires took that level's delay (0.32 ns late at the same depth)
 set host_iterms [lmap name $host_registers {[$block findInst $name] findITerm CLK}]
 set first_leaf [[[[lindex $host_iterms 0] getNet] getFirstOutput] getInst]
-set first_branch [[[[$first_leaf findITerm A] getNet] getFirstOutput] getInst]
-set upper_branch [[[[$first_branch findITerm A] getNet] getFirstOutput] getInst]
-set host_parent [[$upper_branch findITerm A] getNet]
+set host_parent [[$first_leaf findITerm A] getNet]
 set host_master [$first_leaf getMaster]
 set old_leaves [lsort -unique [lmap iterm $host_iterms {[[$iterm getNet] getFirstOutput] getInst}]]
 
@@ -286,6 +405,7 @@ foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_buffers} continue
+    if {[string match clock_*gated_leaf_* [[$driver getInst] getName]]} continue
     lassign [$driver getAvgXY] found driver_x driver_y
     set distant {}
     set branches 0
@@ -334,30 +454,52 @@ while {$crowded} {
 puts "clock buffer twins: $twins"
 detailed_placement
 
+# leaf sizes
+# every leaf buffer below a clone or a head starts at the smallest size and steps up until its clock slew at the slow corner is within the target
+set ::clock_tree_built 1
+read_constraints constraints/func.sdc
+source constraints/flow.tcl
+foreach leaf $gated_leaves { $leaf swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes 0]] }
+for {set round 0} {$round < [llength $leaf_sizes]} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    foreach leaf $gated_leaves {
+        set slew [get_property [get_pins [$leaf getName]/X] slew_max_rise]
+        set step [lsearch $leaf_sizes [[$leaf getMaster] getName]]
+        if {$slew > $leaf_slew_target && $step < [llength $leaf_sizes] - 1} {
+            $leaf swapMaster [[ord::get_db] findMaster [lindex $leaf_sizes [expr {$step + 1}]]]
+            incr resized
+        }
+    }
+    puts "leaf sizing round $round: $resized leaves stepped up"
+    if {!$resized} break
+}
+set sizes [dict create]
+foreach leaf $gated_leaves { dict incr sizes [[$leaf getMaster] getName] }
+puts "leaf buffer sizes: $sizes"
+detailed_placement
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source constraints/flow.tcl
 
 # clock sinks
-# every clk register and macro pin with its arrival, the leaf buffer that drives it and the clock gate above that, if any
-proc gate_above {inst} {
-    while {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} { return "" }
-        set inst [[[$input getNet] getFirstOutput] getInst]
-    }
-    return $inst
+# every clk register and macro pin with its arrival and its head: the clone or ungated head above its leaf buffer, else the leaf buffer itself
+proc head_of {leaf} {
+    if {[string match clock_host_leaf_* [$leaf getName]]} { return [$::block findInst clock_host_branch] }
+    if {![string match clock_gated_leaf_* [$leaf getName]] && ![string match clock_ungated_leaf_* [$leaf getName]]} { return $leaf }
+    return [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
 }
 
 proc clock_sinks {} {
-    set gate_of [dict create]
+    set head_of [dict create]
     set sinks {}
     foreach pin [all_registers -clock clk -clock_pins] {
         if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
         set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-        if {![dict exists $gate_of $leaf]} { dict set gate_of $leaf [gate_above $leaf] }
-        lappend sinks [list [get_property $pin arrival_max_rise] $leaf [dict get $gate_of $leaf]]
+        if {![dict exists $head_of $leaf]} { dict set head_of $leaf [head_of $leaf] }
+        lappend sinks [list [get_property $pin arrival_max_rise] $leaf [dict get $head_of $leaf]]
     }
     return $sinks
 }
@@ -397,73 +539,40 @@ proc routed_estimate {} {
 set balance_master [[ord::get_db] findMaster $balance_buffer]
 set balance_buffers 0
 
-# gated branches
-# a gated tree is shallower than the ungated one, so its gate gets balance buffers ahead of its clock pin to bring the mean arrival of its registers level with the ungated registers
-# a gated branch that comes out late is moved from the gate tap to the tap's own input
-# extraction puts the gated branches about 0.2 ns earlier against the ungated registers than the global route estimate does, so the gates are aimed that much later
-set tap_input [[[$block findInst clock_tap] findITerm A] getNet]
-for {set round 0} {$round < $gate_rounds} {incr round} {
-    routed_estimate
-    set ungated {}
-    set branches [dict create]
-    foreach sink [clock_sinks] {
-        lassign $sink arrival leaf gate
-        if {$gate eq ""} { lappend ungated $arrival } else { dict lappend branches [$gate getName] $arrival }
-    }
-    set level [mean $ungated]
-    set moves 0
-    foreach iterm $gates {
-        set gate [$iterm getInst]
-        set shift [expr {$level + $gate_route_offset - [mean [dict get $branches [$gate getName]]]}]
-        puts [format "gate round %d: %s %+.3f ns" $round [$gate getName] $shift]
-        if {$shift > $balance_step / 2} {
-            insert_delay $iterm [expr {round($shift / $balance_step)}]
-            incr moves
-        } elseif {$shift < -$balance_step / 2 && [[$iterm getNet] getName] eq [$gate_net getName]} {
-            $gate_net setDoNotTouch 0
-            $tap_input setDoNotTouch 0
-            $iterm disconnect
-            $iterm connect $tap_input
-            $gate_net setDoNotTouch 1
-            $tap_input setDoNotTouch 1
-            incr moves
-        }
-    }
-    if {!$moves} break
-}
-
-# leaf trim
-# a leaf whose registers are all clocked well ahead of the latest ones gets balance buffers in front of it, and the lowest latest arrival of the rounds so far is a ceiling that no leaf is pushed past
+# head trim
+# a head whose registers are all clocked well ahead of the latest ones gets balance buffers in front of it, and the lowest latest arrival of the rounds so far is a ceiling that no head is pushed past
 set ceiling ""
 for {set round 0} {$round < $balance_rounds} {incr round} {
     routed_estimate
-    set leaves [dict create]
+    set heads [dict create]
     set latest 0.0
     foreach sink [clock_sinks] {
-        lassign $sink arrival leaf
+        lassign $sink arrival leaf head
         if {$arrival > $latest} {
             set latest $arrival
-            set latest_leaf [$leaf getName]
+            set latest_head [$head getName]
         }
-        dict lappend leaves $leaf $arrival
+        dict lappend heads $head $arrival
     }
     if {$ceiling eq "" || $latest < $ceiling} { set ceiling $latest }
     set trimmed 0
-    dict for {leaf arrivals} $leaves {
-        if {[[$leaf getMaster] getName] ni $tree_buffers} continue
+    dict for {head arrivals} $heads {
+        set master [[$head getMaster] getName]
+        set input [$head findITerm [expr {[string match sg13g2_*lgcp_* $master] ? "CLK" : "A"}]]
+        if {$input eq "NULL" || [string match clock_trunk_* [$head getName]] || [$head getName] in {clock_tap clock_host_branch}} continue
         set branching 0
-        foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
-            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in [concat $tree_buffers $balance_buffer]} { set branching 1 }
+        foreach iterm [[[$head findITerm [expr {[string match sg13g2_*lgcp_* $master] ? "GCLK" : "X"}]] getNet] getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $tree_buffers && ![string match clock_*_leaf_* [[$iterm getInst] getName]]} { set branching 1 }
         }
         if {$branching} continue
         set room [expr {int(($ceiling - [tcl::mathfunc::max {*}$arrivals]) / $balance_step)}]
         set need [expr {int(ceil(($ceiling - $skew_target - [tcl::mathfunc::min {*}$arrivals]) / $balance_step))}]
         if {min($room, $need) > 0} {
-            insert_delay [$leaf findITerm A] [expr {min($room, $need)}]
+            insert_delay $input [expr {min($room, $need)}]
             incr trimmed
         }
     }
-    puts [format "trim round %d: latest %.3f ns behind %s, ceiling %.3f ns, %d leaves trimmed" $round $latest $latest_leaf $ceiling $trimmed]
+    puts [format "trim round %d: latest %.3f ns behind %s, ceiling %.3f ns, %d heads trimmed" $round $latest $latest_head $ceiling $trimmed]
     if {!$trimmed} break
 }
 detailed_placement
@@ -523,6 +632,8 @@ file mkdir $report_dir
 report_slack $report_dir/timing_cts_tree.txt "func mode after the tree, before repair, placement parasitics"
 
 # timing repair at both corners
+# the clones' enables and test enables now spread over their registers' leaves, so their nets are repaired for slew and capacitance first
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -533,6 +644,7 @@ report_slack $report_dir/timing_cts.txt "func mode after the tree and repair, pl
 set report [open $report_dir/cts.txt w]
 puts $report "trunk buffers [llength $trunk_buffers] ($trunk_buffer), decaps $decaps, tap at ([expr {$centre_x / $dbu}], [expr {$centre_y / $dbu}]) um"
 puts $report "leaf buffers added $extra_leaves for registers on branch buffers, $host_leaves for host output registers and $sibling_leaves for distant registers, clock buffer twins $twins"
+puts $report "clock gate clones $gate_clones, gated and ungated leaf buffers [llength $gated_leaves] ($sizes), ungated heads $ungated_heads (open [$head_master getName] with [lindex $tie_high 0])"
 puts $report "balance buffers $balance_buffers ($balance_buffer), scan enable delay cells $delays ($scan_enable_delay), tx_data delay cells $transmit_delays"
 puts $report "trunk length [expr {($west_leg + $south_leg) / $dbu}] um, west [expr {$west_leg / $dbu}] um, south [expr {$south_leg / $dbu}] um"
 close $report

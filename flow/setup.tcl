@@ -92,12 +92,15 @@ set leaf_fanout 8
 set leaf_diameter 60
 set leaf_reach 120
 set tree_buffer_distance 400
-set skew_target 0.35
+set skew_target 0.45
 set balance_buffer sg13g2_buf_1
 set balance_step 0.12
-set gate_rounds 2
-set gate_route_offset 0.2
 set balance_rounds 3
+set gated_leaf_buffer sg13g2_buf_4
+set ungated_head_buffer sg13g2_buf_2
+set leaf_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set leaf_slew_target 0.16
+set head_diameter 150
 set setup_margin 0.3
 set hold_margin 0.1
 set repair_margin 20
