@@ -239,6 +239,48 @@ foreach gate [$block getInsts] {
 }
 set gated_roots [lsort -unique $gated_roots]
 
+# scan-enable fanout
+# a copy takes its test enable from the scan-enable leaf of one of its registers, and a leaf that this crowds past the fanout limit gets a twin of its buffer at the centre of the half of its loads that the twin takes over
+set enable_twins 0
+set crowded 1
+while {$crowded} {
+    set crowded 0
+    foreach net [$block getNets] {
+        if {![string match scan_enable_tree_net_* [$net getName]] && ![string match scan_enable_twin_net_* [$net getName]]} continue
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {[llength $loads] <= $leaf_fanout} continue
+        set original [[$net getFirstOutput] getInst]
+        set parent [[$original findITerm A] getNet]
+        set twin [odb::dbInst_create $block [$original getMaster] scan_enable_twin_$enable_twins]
+        set twin_net [odb::dbNet_create $block scan_enable_twin_net_$enable_twins]
+        set kept [$parent isDoNotTouch]
+        $parent setDoNotTouch 0
+        [$twin findITerm A] connect $parent
+        $parent setDoNotTouch $kept
+        [$twin findITerm X] connect $twin_net
+        set ordered [lsort -integer -index 0 [lmap iterm $loads {list [lindex [$iterm getAvgXY] 1] $iterm}]]
+        set kept [$net isDoNotTouch]
+        $net setDoNotTouch 0
+        set sum_x 0
+        set sum_y 0
+        set moved [lrange $ordered 0 [expr {[llength $ordered] / 2 - 1}]]
+        foreach entry $moved {
+            set iterm [lindex $entry 1]
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $twin_net
+        }
+        $net setDoNotTouch $kept
+        $twin_net setDoNotTouch $kept
+        place_at $twin [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+        incr enable_twins
+        set crowded 1
+    }
+}
+puts "scan-enable buffer twins for the gate copies: $enable_twins"
+
 # ungated registers in a gated tree
 # a gated register sits two cells below its tree leaf, a clone and a leaf buffer, so the ungated registers of the same clock take the same two cells: a gate cell held open by a tie cell and a leaf buffer
 # the host output registers keep their own branch below
@@ -644,6 +686,7 @@ report_slack $report_dir/timing_cts.txt "func mode after the tree and repair, pl
 set report [open $report_dir/cts.txt w]
 puts $report "trunk buffers [llength $trunk_buffers] ($trunk_buffer), decaps $decaps, tap at ([expr {$centre_x / $dbu}], [expr {$centre_y / $dbu}]) um"
 puts $report "leaf buffers added $extra_leaves for registers on branch buffers, $host_leaves for host output registers and $sibling_leaves for distant registers, clock buffer twins $twins"
+puts $report "scan-enable buffer twins $enable_twins"
 puts $report "clock gate clones $gate_clones, gated and ungated leaf buffers [llength $gated_leaves] ($sizes), ungated heads $ungated_heads (open [$head_master getName] with [lindex $tie_high 0])"
 puts $report "balance buffers $balance_buffers ($balance_buffer), scan enable delay cells $delays ($scan_enable_delay), tx_data delay cells $transmit_delays"
 puts $report "trunk length [expr {($west_leg + $south_leg) / $dbu}] um, west [expr {$west_leg / $dbu}] um, south [expr {$south_leg / $dbu}] um"
