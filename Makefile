@@ -12,7 +12,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES PLANNED_CELL_AREA
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff clock_report clock_report_bad check_floorplan scan_shift xcheck lockstep ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff clock_report clock_levels clock_report_bad check_floorplan scan_shift xcheck lockstep ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
 all: place
 
 # a stamp file is rewritten only when the hash of what it covers changes, so stages follow content and not dates
@@ -115,6 +115,10 @@ $(BUILD)/final.gds: $(call stamps,flow/gds.py flow/fill.py flow/metal_fill.py $(
 # insertion delay and skew of clk against the specification's limits
 clock_report: $(BUILD)/final.odb
 	$(OPENROAD) scripts/clock_report.tcl
+
+# the clk tree's cells by level, for the before-and-after tables of a tree change
+clock_levels: $(BUILD)/final.odb
+	$(OPENROAD) scripts/clock_levels.tcl
 
 # a limit below the measured insertion delay must fail the script
 clock_report_bad: $(BUILD)/final.odb

@@ -6,7 +6,8 @@ case that fails, worked through step by step, with its severity, the fix taken i
 specification and the test or run that covers it. Rows R1 to R13 come from the first
 review of the plan. Rows S1 to S4 come from a second reading of the plan and were checked
 against the design as built. Rows CR-1 to CR-5 review the change to the host output and the
-outline after the first full pass, and rows P1 onwards the restructured packer loop.
+outline after the first full pass, rows P1 onwards the restructured packer loop, and rows
+PR-1 to PR-4 the clock gating of release 1.2.
 
 First review
 ------------
@@ -409,3 +410,60 @@ eleven faults in 473 s on 4 jobs, on the packer as it stands since commit 49c591
      - none found
      - none needed
      - bench, identical logs, ``FIGURE screen_cycles 1087``
+
+Clock gating
+------------
+
+Release 1.2 clocks every register group with a load enable through a gate (see the
+specification, Clock gating and Clock tree). The cases below were found in the plan's clock
+gating before the RTL and the tree were written. The last column names only what has run so
+far, and says what has not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - With the hold multiplexers gone and every gate's test enable on ``test_mode``, each
+       gated register loads every cycle while ``test_mode`` is 1 and the scan enable is low.
+       The bench's ``bist`` run does this: the parser's read pointer and the input side's
+       write pointer count every cycle, ``period_samples`` reloads, and PERIOD reads wrong
+       after BIST.
+     - serious
+     - Every gate's test enable is the scan enable (``test_mode`` and ``hin_data[8]``), which
+       the core takes as its input ``scan_enable``, so capture and BIST keep the functional
+       enables. The flow refuses a gate whose test enable is on another net.
+     - bench run ``bist`` on the RTL (CI at 6869f2d); not yet run: scan shift on the final
+       netlist, crossings in ``shift``
+   * - PR-2
+     - A gate that is shut during reset leaves its registers at their random start in gate
+       simulation. The input side's write pointer behind ``write_word`` keeps a random value
+       in about half the starts, and registers with non-zero reset values keep theirs.
+     - serious
+     - Every gate's enable includes its domain's synchronized reset.
+     - four-state check (``make xcheck``); not yet run: gate simulation of the gated
+       netlists
+   * - PR-3
+     - ``sg13g2_slgcp_1`` is drive strength 1 and cannot be sized. Driving a leaf of eight
+       scan flops (about 41 to 45 fF) gives 175 to 190 ps of clock slew at the typical corner,
+       against 150 ps.
+     - serious
+     - Each gate is copied once for each group of at most eight of its registers, and each
+       copy drives one leaf buffer, with loads within one register of each other.
+     - sign-off clocks check on run gating-2 (42 of 42, clock slew 109 ps at the typical corner)
+   * - PR-4
+     - A skew target of 0.45 ns cannot be reached as written. Every tree so far measured
+       0.504 to 0.779 ns after trimming, gate delay spreads about 0.19 ns with its load, and
+       a second gate in series behind a unit gate would lengthen the latest branch. A 3.2 ns
+       insertion target left 10 ps.
+     - serious
+     - At most one gate per register, with unit enables folded into it. Free-running
+       registers sit below an open gate and a leaf buffer, at the same depth as the gated
+       ones. Leaves are sized, the trunk and the upper levels are kept, and balance buffers
+       trim the rest. The targets are release 1.1's skew and insertion delay.
+     - project clock report on run gating-2 (skew 0.715 ns, insertion delay 3.406 ns before the ECO); not yet met

@@ -10,10 +10,11 @@ timing assumes inputs driven by the equivalent of ``sg13g2_buf_4`` and 5 pF on e
 The position, cell and function of each pad are listed in the Pinout document, which names
 the run whose layout it was taken from.
 
-Every measured figure here names the run that produced it. Run full-5 built release 1.0 from
-a clean checkout. Its sign-off verdict was OPEN, with every check passed except one that
-counts the bond pads as signal wiring (a fault of the sign-off command), so the chip is not
-signed off. The run record lists the figures and the checks that ran.
+Every measured figure here names the run that produced it. Run full-8 checked release 1.1
+with the whole sign-off and the project's own checks. It describes release 1.1 (commit 4cb1cf2),
+which is not signed off: the project's clock report reads 0.711 ns of skew against the 0.6
+ns limit, and sign-off's DRC had not ended when this was written. The run record
+lists the figures and the checks that ran.
 
 Clocks
 ------
@@ -188,22 +189,22 @@ timed with 10 ns of external delay at that rate. The test access port is not sca
      - Clock
      - Scan in
      - Scan out
-     - Flops, run full-5
+     - Flops, run full-8
    * - 0 to 5
      - ``clk``
      - ``hin_data[0]`` to ``hin_data[5]``
      - ``hout_data[0]`` to ``hout_data[5]``, read with ``hout_clk``
-     - 1,404 each (1,405 in chain 2)
+     - 1,406 (1,405 in chains 1 and 4)
    * - 6
      - ``adc_clk``
      - ``adc_sum[0]``
      - ``tx_data[0]``
-     - 42
+     - 43
    * - 7
      - ``hin_clk``
      - ``hin_data[6]``
      - ``tx_data[1]``
-     - 622
+     - 624
 
 Memory BIST
 -----------

@@ -547,22 +547,22 @@ bist. The valid window at the pins is:
 
    * - Corner
      - Valid before the rising edge, required
-     - Valid before the rising edge, run full-5
+     - Valid before the rising edge, run full-8
      - Held after the rising edge, required
-     - Held after the rising edge, run full-5
+     - Held after the rising edge, run full-8
    * - slow (1.08 V, 125 C)
      - 5.0 ns
-     - 6.92 ns
+     - 6.88 ns
      - 0 ns
      - 1.45 ns
    * - typical (1.2 V, 25 C)
      - 5.0 ns
-     - 7.95 ns
+     - 7.93 ns
      - 0 ns
      - 0.72 ns
    * - fast (1.32 V, -40 C)
      - 5.0 ns
-     - 8.51 ns
+     - 8.50 ns
      - 0 ns
      - 0.36 ns
 

@@ -62,7 +62,9 @@ of overlapping replies that can be resolved. It is 3. The first synthesis of the
 counted 60,900 cells at four decoders against a plan of about 31,000, and three decoders
 come nearest (56,609 cells). No setting in the range reaches the plan, because the packer
 and the packet interface hold their deferred list, windows and input FIFO in flip-flops
-without enables (18,200 and 11,400 cells against 5,000 and 2,300 planned).
+(18,200 and 11,400 cells against 5,000 and 2,300 planned, when each of those flip-flops still
+held through a multiplexer). With the clock gating of release 1.2 the hold multiplexers went,
+and synthesis counts about 47,000 cells (run gating-2).
 
 Memories
 --------

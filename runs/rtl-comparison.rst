@@ -80,3 +80,40 @@ synthesised netlist (9,180 of 9,180 registers) and the crossings (13 of 13) pass
 bench (15 of 15), coverage (98.5% of lines, 95.4% of branches) and mutants (27 of 30 and 20
 of 20, the same three survivors as run full-5) passed on the changed RTL. The result inside
 a whole run is in the record of run full-6.
+
+Inside the whole run of full-7
+------------------------------
+
+Run full-7 was stopped by a machine shutdown later, during DRC, and its reports went with
+the machine, so the lines below were read from its console. Sign-off started at 21:26:23. The comparison wrote its first reading of the RTL at 21:27:44,
+handed the miter to ABC at 21:41:42 and passed at 21:43:41, 1,038 s into the run, with an
+empty ``points.txt`` and no second reading in its folder::
+
+    PASS  power        6 of 6 items passed, 918 s
+    PASS  routing      6 of 6 items passed, 980 s
+    PASS  rtl          6 of 6 items passed, 1038 s
+            note: compared only with test_mode = 0
+
+The proof that took 27 s alone on the placed database (cmp-3) took 14 minutes here, and it
+ended within a second of the power check. Both run in the sign-off command's own process, so
+the comparison still depends on what else that process is doing, though far less than
+before. In run full-6 the same comparison ended 510 s into the run. The time-out of the first
+reading is not printed by the command. The failing run on the second machine moved to its
+second reading 42 minutes after the start, against the 17 minutes that the comparison took
+here, and patience stays at 4.
+
+Inside the whole run of full-8
+------------------------------
+
+Run full-8 built 4cb1cf2 from a clean clone into an empty folder. The comparison wrote its
+first reading of the RTL at 01:46:58, a minute after sign-off started, handed the miter to
+ABC at 02:09:44 and passed at 02:21:22, 2,187 s into the run, with an empty ``points.txt``
+and no second reading in its folder::
+
+    PASS  rtl          6 of 6 items passed, 2187 s
+            note: compared only with test_mode = 0
+
+A routed trial's sign-off checks on 4 threads and CI ran on the machine at the same time, and
+the comparison took twice as long as in run full-7. It ended six minutes before the time at
+which the failing run on the second machine fell back to its second reading. Patience rises
+from 4 to 6 on main after the release commit, beside the fix at the cause in 3840e72.

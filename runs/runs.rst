@@ -148,6 +148,82 @@ without the SRAMs. A dash means the stage was not reached.
      - 0
      - 0 (router); 0 deck markers
      - 1.178
+   * - cmp-1
+     - 00377b6 (full-5's database)
+     - sign-off's comparison with the RTL alone, 207 s, two points on random runs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - cmp-2
+     - 00377b6 (full-5's database)
+     - the same comparison beside the gate simulation and mutants, 895 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - cmp-3
+     - 3840e72
+     - placement; the comparison proved every point in 52 s
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - full-6
+     - 3840e72
+     - whole ``make signoff`` from a clean checkout, stopped in sign-off on the ECO's setup
+       miss (hold is the ECO stage's own figure)
+     - -0.424
+     - -1.00
+     - +0.090
+     - 0
+     - 0 (router)
+     - -
+   * - gating-1
+     - 3922d24 and the clock-gating trial (not committed)
+     - route, 4 threads; sign-off power, clocks and slack on the routed database, before ECO
+     - -1.466
+     - -
+     - -0.086
+     - 0
+     - 0 (router)
+     - -
+   * - full-7
+     - 4cb1cf2
+     - whole ``make signoff`` from full-6's route; stopped by a machine shutdown during DRC,
+       no reports kept (ECO's figures)
+     - +0.326
+     - -
+     - +0.088
+     - 0
+     - -
+     - -
+   * - full-8
+     - 4cb1cf2
+     - release 1.1: whole ``make signoff``, ``make handoff``, ``make pinout`` and ``make
+       pin_timing`` from a clean clone; DRC still running when this was written; own clock report fails skew (0.711 ns)
+     - +0.185 (ECO)
+     - 0
+     - +0.088 (ECO)
+     - 0
+     - 0 (router); deck running
+     - -
+   * - gating-2
+     - 6869f2d
+     - clock gating and the tree through the gates: route, 4 threads; sign-off power, clocks
+       and slack on the routed database, before ECO
+     - -0.169
+     - -
+     - -0.053
+     - 0
+     - 0 (router)
+     - -
 
 Records:
 
@@ -164,3 +240,10 @@ Records:
 - ``full-4.rst``: the whole sign-off run with the forwarded host clock, the restructured
   packer and the correlated parasitics, and runs cross-5, gatesim-5 and eco-6 on its database
 - ``full-5.rst``: release 1.0, the whole sign-off run with the ECO's second repair round
+- ``rtl-comparison.rst``: the time of sign-off's comparison with the RTL, its cause and fix
+  (runs cmp-1 to cmp-3)
+- ``full-6.rst``: the whole run of 3840e72 and the ECO's setup miss on its extracted wiring
+- ``gating-1.rst``: trial of clock gating and a tree through the gates for release 1.2
+- ``full-7.rst``: the release 1.1 run that a machine shutdown stopped
+- ``full-8.rst``: release 1.1, the whole sign-off run from a clean clone
+- ``gating-2.rst``: the committed clock gating and tree through the gates, routed trial

@@ -1,6 +1,8 @@
 include = "signoff/rocs_chip.limits.toml"
 design = "design.json"
-patience = 4
+# the comparison with the RTL proves every point from its first reading since 3840e72, yet in
+# run full-8, with a trial's checks beside it, that took 36 minutes of the run
+patience = 6
 
 [files]
 synth = "build/rocs_chip/synth.v"

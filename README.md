@@ -17,66 +17,140 @@ packets and reports in [doc/interface.rst](doc/interface.rst), and the review of
 [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/runs.rst).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 00377b6. Run full-5 ([runs/full-5.rst](runs/full-5.rst)) built it with
-`make signoff` from a clean clone on 8 threads, to a sealed and filled GDS, through the whole
-sign-off command and the project's own checks, followed by `make handoff` and `make pinout`.
-The commits after it add the record of that run, the pin timing document and its generator,
-and bring the documents up to that run. They change no file that builds the chip, and in the
-sign-off configuration only the pending row's reason, which now names run full-5.
+Release 1.1 is commit 4cb1cf2. Run full-8 ([runs/full-8.rst](runs/full-8.rst)) built it
+with `make signoff` from a clean clone into an empty build folder on 8 threads, through the
+whole sign-off command with `--record` and the project's own checks, followed by `make
+handoff`, `make pinout` and `make pin_timing`. The commits after 4cb1cf2 add the records of
+the runs, bring the documents up to run full-8 and carry the work of release 1.2, which is
+not signed off (see Release 1.2 below). To build release 1.1, check out 4cb1cf2.
+An earlier run of the same commit, full-7, was stopped by a machine shutdown during DRC and
+left no reports ([runs/full-7.rst](runs/full-7.rst)).
 
-The chip is **not signed off**. Sign-off's verdict was SIGNOFF OPEN: 28 groups passed, and
-the one open item is a pending row that records a fault of the command:
+Release 1.1 is not signed off. When these documents were written, sign-off of run full-8
+had passed 30 checks, read N/A for lock, rebuilt and frozen, and was still running DRC two
+hours after it started, so the run has no verdict here. The project's clock report fails on
+the same database: skew is 0.711 ns against the specification's 0.6 ns (insertion delay
+3.315 ns against 3.5 ns), where release 1.0 had 0.578 ns. An upper branch of the tree drives
+361 fF with one `sg13g2_buf_8` and makes the packer's window registers late
+([runs/full-8.rst](runs/full-8.rst)). The fix is in the tree and needs a new whole run.
 
-| Pending row | Figure (run full-5) | Cause |
+Changes since release 1.0:
+
+- Limits. The locked routing bar stands at TopMetal2, because the routing check counts a
+  net's ports with its wires and the ports of this chip are its bond pads on TopMetal2. Two
+  goals hold the check's signal wire on TopMetal1 and TopMetal2 at zero, so sign-off itself
+  judges that no signal or clock wire runs above Metal5. The pending row that release 1.0
+  carried for this check is gone and `signoff/pending` is empty. The floorplan check keeps
+  its own lines on signal wiring and port layers.
+- Testbench. `tb/` and the bench's cases (`tests/cases/adc`, `packer`, `power_virus`,
+  `replies`, `workload`) are locked as they stood at release 1.0. The model still writes
+  those cases byte for byte, which a test in `tests/test_model.py` checks.
+- Comparison with the RTL. It now proves every point from its first reading of the RTL,
+  with nothing left to random runs ([runs/rtl-comparison.rst](runs/rtl-comparison.rst)).
+  The predictor's `range_step` holds one sign bit formed from the operands, because bits 31
+  and 32 of the product were two copies of its sign that the proof could not reach through
+  the multiplier. Synthesis keeps every register as its own flop under its RTL name, where
+  it used to merge 13 registers with twins of the same value. The comparison runs in the
+  sign-off command's own process, beside the other checks' work in that process, so it slows
+  in a whole run (207 s alone and 895 s beside the simulations, on full-5's database). In run
+  full-8 it proved every point from its first reading and ended 2,187 s into the run, with
+  no second reading, while a routed trial's sign-off checks ran beside it.
+- Lockstep. The packer's comparison with its version before 49c5919 is committed
+  (`make lockstep`, in CI) with eleven planted faults that it must show at the ports. The
+  lockstep that the design review cited before was never committed, and its working copy
+  counted differences without failing. The committed one passed 3,800 seeds of 200,000
+  cycles.
+- ECO. A setup or hold miss on the extracted wiring now starts a further repair round, up to
+  three, after run full-6 ended its ECO at -0.424 ns with a fanout buffer on a detoured net
+  ([runs/full-6.rst](runs/full-6.rst)).
+
+The RTL was frozen at 92dba1e and changed after the freeze three times up to release 1.1,
+each with its reason: the forwarded host clock, its data delay and the scan enable on
+`hin_data[8]` (review cases CR-1 to CR-5), the packer's stage-6 loop (the sign-off slack
+report of run full-3, review cases P1 to P14), and the predictor's range sign (the comparison
+report of a whole run, [runs/rtl-comparison.rst](runs/rtl-comparison.rst)). Release 1.1's
+RTL is that of 3840e72. Commit ff4bc85 changes it for release 1.2 (clock gating, below),
+with sign-off's power report of release 1.0 as the reason: flip-flops and the clock network
+took 56.0 of its 119.8 mW at the power virus.
+
+Earlier releases stay buildable from their commits: `git checkout 4cb1cf2 && make signoff`
+rebuilds release 1.1 as run full-8 did, and `git checkout 00377b6 && make signoff` rebuilds
+release 1.0 as run full-5 did. Release 1.0's configuration includes the limits locked at the
+time, so sign-off's lock check on that checkout fails against today's lock, and its routing
+check fails on the row that its own `signoff/pending` lists. Release 1.0 was not rebuilt for
+this release.
+
+Figures of run full-8 (commit 4cb1cf2):
+
+| Target | Specification | Measured (run full-8) |
 |---|---|---|
-| `rocs_chip:routing:top_layer` | "70 nets above Metal5: adc_clk on TopMetal2 at 105.000 1336.000 um ...", while the same check measures 0.0 um of wire on TopMetal1 and TopMetal2 | `tool:` the check counts the bond-pad port shapes of the 70 signal pads as signal wiring. A chip bonded through the kit's bond pad cell cannot avoid them. The floorplan check stands in ("signal wiring: nothing above Metal5", "port layers: Metal1 to Metal5, or on a bond pad") and passed. |
-
-Every timing check passed in every mode and corner (setup +0.413 ns at the slow corner, hold
-+0.095 ns at the fast corner, the host output at its pins against `hout_clk`), and so did
-slew, capacitance and fanout, clocks, routing without opens, DRC, LVS, IR drop, power,
-crossings, gate simulation, equivalence and the mutants. The hand-off views build from the
-final database (`make handoff`), and the pads and pin timing are in
-[doc/pinout.rst](doc/pinout.rst) and [doc/pin_timing.rst](doc/pin_timing.rst).
-
-The RTL was frozen at 92dba1e and changed after the freeze twice, each with its reason: the
-forwarded host clock, its data delay and the scan enable on `hin_data[8]` (review cases CR-1
-to CR-5), and the packer's stage-6 loop (the sign-off slack report of run full-3, review
-cases P1 to P14). The RTL is frozen again at 49c5919.
-
-Figures of run full-5 (commit 00377b6); the own scripts ran in the same `make signoff`:
-
-| Target | Specification | Measured (run full-5) |
-|---|---|---|
-| core clock, slow corner, 5% OCV, 300 ps | setup slack 0 or better | +0.413 ns (sign-off, func and bist) |
-| hold, every corner and mode | 0 or better | +0.095 ns (fast corner) |
-| host output at the pins against `hout_clk` | 5.0 ns setup, 0 ns hold | slack +1.918 ns setup (slow), +0.357 ns hold (fast) |
-| shift mode (25 MHz) | setup and hold met | +3.780 ns setup, +0.095 ns hold |
-| insertion delay of clk from its pad | 3.5 ns | 3.190 ns (own script) |
-| skew of clk | 0.6 ns | 0.578 ns (own script); port-register skew 0.161 ns (sign-off) |
-| clock slew | 150 ps at the typical corner | 75.8 ps |
-| slew, capacitance, fanout | Liberty limits | met in every mode and corner |
-| static IR drop at 1.25 times power-virus power | 2% per rail | 1.151% VDD, 0.597% VSS (sign-off's 0.921% and 0.478% at its 119.8 mW, times 1.25) |
-| static IR drop of the workload at 1.25 times its power | 2% per rail | 0.815% VDD, 0.391% VSS (own analysis, an estimate) |
+| core clock, slow corner, 5% OCV, 300 ps | setup slack 0 or better | met, 63 of 63 slack items (sign-off); +0.185 ns on the ECO's extraction |
+| hold, every corner and mode | 0 or better | met (sign-off); +0.088 ns at the fast corner on the ECO's extraction |
+| host output at the pins against `hout_clk` | 5.0 ns setup, 0 ns hold | valid 6.88 ns before the edge (slow), held 0.36 ns after it (fast) |
+| insertion delay of clk from its pad | 3.5 ns | 3.315 ns (own script) |
+| skew of clk | 0.6 ns | **0.711 ns, missed** (own script) |
+| clock slew, slew, capacitance, fanout | 150 ps typical; Liberty limits | met in every mode and corner (sign-off clocks 42 of 42, electrical 28 of 28) |
+| static IR drop at 1.25 times power-virus power | 2% per rail | 1.01% VDD, 0.60% VSS (sign-off's 0.81% and 0.48% at 119.3 mW, times 1.25) |
 | screen of a dwell | 1,100 cycles | 1,087 cycles (bench `workload`, worst dwell) |
-| utilization | 53% at the start | 53.7% at the start, 58.5% finished |
-| cells | about 31,000 planned, 62,000 locked | 62,177 synthesized at three decoders (56,432 without buffers and ties) |
+| utilization | 53% at the start | 53.7% at the start |
 | die | 7,139,000 to 7,140,000 um2, 92 pads | 2,672 um square (7,139,584 um2), core 1,968 um |
-| DRC | clean | clean |
-| LVS | clean | clean |
+| DRC | clean | 0 router markers; the deck was still running when this was written |
+| LVS | clean | clean (25 of 25) |
+
+The workload's IR estimate, the finished utilization and the goals are read at the end of
+sign-off and of `make signoff`, which had not ended when this was written. Run full-5's
+figures for them (0.815% VDD at 1.25 times the workload, 58.5% finished) are in
+[runs/full-5.rst](runs/full-5.rst).
+
+## Release 1.2, in progress
+
+Release 1.2 recovers clock power, and its work is on main from ff4bc85 on. It is not signed
+off, and no whole run has built it.
+
+- RTL (ff4bc85). Every register group of eight bits or more with a load enable is clocked
+  through `rocs_clock_gate`, one gate per group and at most one per register, with the hold
+  multiplexers gone: 199 gates and 8,191 of 9,180 flip-flops gated, synthesis area 786,685
+  um2 against 913,902 um2. Every gate is open while its domain is in reset, and its test
+  enable is the scan enable (review cases PR-1 and PR-2). The specification's section Clock
+  gating lists the groups, the registers that stay free-running and why, and what capture
+  tests. Bench (15 of 15 runs), coverage, mutants, lockstep and the four-state check pass in
+  CI at 6869f2d.
+- Tree (6869f2d). Each gate is copied once for each group of at most eight of its registers,
+  and every copy drives one sized leaf buffer. Free-running registers in a gated clock sit
+  below an open gate and a leaf buffer at the same depth, so gated and free-running registers
+  meet the same cells.
+- Trial gating-2 ([runs/gating-2.rst](runs/gating-2.rst)), routed, before any ECO: power
+  virus 85.8 mW against release 1.1's 119.3 mW, flip-flops and clock network 22.7 mW against
+  52.8 mW, utilization 50.9% at the start against 53.7%, clock slew 109 ps; skew 0.715 ns and
+  insertion delay 3.406 ns by the project's clock report, setup -0.169 ns and hold -0.053 ns
+  before the ECO.
+
+Open before a release run of 1.2: the scan-enable fanout of the gate copies (884 pins over
+the limit in shift on gating-2, none after the tree since 3a13e67, not yet routed), the tree
+leaves' spread of 0.77 ns and with it skew (0.715 ns) and
+insertion delay (3.406 ns) against release 1.1's 0.578 ns and 3.190 ns, the 2,196 copies that
+the word gates take, the ECO and whole sign-off on this tree, and the sequencer's window match,
+which stays free-running because the four-state check elaborates it without the gate wrapper.
 
 ## Closed and open
 
-Closed on run full-5: lock, design, bench (nine runs), coverage, mutants, size, structure,
-equivalence, the comparison of the final netlist with the RTL, crossings, gate simulation of
-the synthesized and final netlists, placement, macros, grid, antenna, power, IR drop, DRC,
-LVS, parasitics, corners, every slack check in every mode and corner, clocks, electrical,
-sdc, constrained, exceptions, the goals (screen cycles and the die area), and the project's
-own checks: the floorplan check, clock insertion delay and skew, the scan flush and capture
-through all eight chains and the four-state reset check.
+Closed on run full-8 (release 1.1, 4cb1cf2), by sign-off: design, size, structure, bench
+(nine runs), placement, antenna, coverage, crossings, equivalence, grid, parasitics,
+electrical, every slack check in every mode and corner, corners, exceptions, clocks,
+constrained, sdc, power, routing, the comparison of the final netlist with the RTL, IR drop,
+macros, gate simulation of the synthesized and final netlists, mutants and LVS. The lock
+check read N/A in that clone, and `signoff lock` passed in the working checkout.
 
-Open, in `signoff/pending`: the top routing layer (the `tool:` row above).
+Open:
+- Skew of clk, 0.711 ns against 0.6 ns by the project's clock report on run full-8. This is
+  the project's own check, so it has no row in `signoff/pending`, which is empty.
+- Sign-off's DRC, the goals and the record of run full-8, and the own checks that follow
+  sign-off in `make signoff` (floorplan, scan shift, four-state check, IR maps), had not
+  ended when these documents were written.
+- Release 1.2 (above): skew, insertion delay, scan-enable twins on a routed tree, the ECO and
+  a whole run.
 
 Known weaknesses:
 - Three mutants survive because no port shows them: two registers whose reset never matters
@@ -101,11 +175,18 @@ Known weaknesses:
   input queue's take-back register needs once; it kills that register's mutant since 2dd9777.
 - The gate simulation of the bench runs with no cell delays, so the receiver's sampling edge
   of `hout_clk` rests on sign-off's timing at the pins alone.
-- Skew of clk is 0.578 ns against its limit of 0.6 ns, a margin of 22 ps, with 1,778
-  balance buffers that lift the ungated leaves to the latest gated decoder branch.
-- Sign-off's comparison of the final netlist with the RTL ran with `test_mode` at 0, and 2 of
-  its 29,492 compare points (`range_step[23]` and `range_step[24]` of the predictor) rest on
-  20,000 random cycles rather than a proof (run full-5).
+- Skew of clk is 0.711 ns against its limit of 0.6 ns (run full-8, own clock report), with
+  1,359 balance buffers that lift the ungated leaves to the latest gated decoder branch.
+- Sign-off's comparison of the final netlist with the RTL runs with `test_mode` at 0. It
+  proves every point from its first reading, but its time follows the machine's load: 1,038
+  s into run full-7 and 2,187 s into run full-8, where a routed trial's sign-off checks ran
+  beside it. Patience is 6 on main after the release commit, and 4 in release 1.1.
+- The lock check of a whole run from a clone outside this workspace finds no locked copy
+  beside it and reads N/A, as in run full-8. `signoff lock` in the working checkout passed
+  against the same limits and bench (35 of 35 files).
+- Detailed routing is not repeatable to the last wire on this machine at a fixed thread
+  count: full-8 read -0.191 ns before its ECO where full-6 read -0.087 ns from the same
+  inputs, and the ECO's rounds absorbed the difference.
 - The pin timing document takes, for each input, only the endpoints whose worst path starts
   at the pin, so a path from a pin that is not the worst into its register is not shown.
 
@@ -116,7 +197,8 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 
 and numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with the flow platform in
 `$FLOW_HOME/platforms/ihp-sg13g2`.
 
-Test command (what CI runs, about 15 minutes on 4 threads):
+Test command (what CI runs, about 20 minutes with `CI_THREADS=4` on an idle machine, 39 minutes at
+6869f2d beside other runs):
 
     bash scripts/ci.sh
 
@@ -134,6 +216,7 @@ placed database, and ends with a count of passed and failed steps.
 | `make pin_timing RUN=... COMMIT=...` | regenerates [doc/pin_timing.rst](doc/pin_timing.rst), the worst slack of every pin group at each corner and the host output window, from sign-off's timing reports of a whole run; a report that does not parse must fail |
 | `make check_floorplan` | floorplan and scan targets on the placed design; the bad case must be refused |
 | `make clock_report` | insertion delay and skew of clk from its pad, on parasitics extracted and scaled as sign-off's |
+| `make clock_levels` | the clk tree's cells by level and kind, with their loads, arrivals and slews, and the balance buffers in each sink's path |
 | `make scan_shift` | a pattern through every scan chain of the final netlist; a cut chain must fail |
 | `make xcheck` | four-state simulation of the RTL: no control output unknown after reset |
 | `make ir_hotspots` | worst drop in the decoder bank, along the clock trunk and in the packer channel, and the grid's share of Metal5 over the bank |
@@ -143,7 +226,7 @@ placed database, and ends with a count of passed and failed steps.
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 | `python3 model/screen_bound.py` | the in-beam bound for the screen goal |
 
-The drop maps of run full-5 are in [doc/](doc/): `ir_power_virus_VDD.png`,
+The layout picture is run full-8's. The drop maps of run full-5 are in [doc/](doc/): `ir_power_virus_VDD.png`,
 `ir_power_virus_VSS.png` (sign-off's pin voltages at 1.25 times power-virus power) and
 `ir_workload_VDD.png`, `ir_workload_VSS.png` (own analysis of the workload, an estimate),
 each with its scale in mV, its power and the worst point marked.
