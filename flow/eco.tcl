@@ -63,6 +63,34 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
         dict set pins_before [$net getName] [net_pins $net]
     }
 
+    # clock branches on the extracted wiring
+    # the tree is balanced on a global-route estimate, and an upper branch whose routed wire is much longer than estimated comes out late with a slow edge (clkbuf_4_10_0_clock_tap_net in run full-8: 0.31 ns of slew, its leaves 0.26 ns later than the estimate and the skew 0.71 ns), so in the first round every tree buffer that drives further tree buffers with an extracted slew above the limit is swapped for the larger buffer, before any other repair (on run full-8's routed database, 25 buffers above 0.16 ns timed on its extracted wiring before rerouting, gave a skew of 0.469 ns and an insertion delay of 3.045 ns, against 0.706 and 3.308)
+    if {$eco_round == 1} {
+        set upsized 0
+        set clock_upsize {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {[$inst isDoNotTouch] || [[$inst getMaster] getName] ni $tree_buffers} continue
+            set branches 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in [concat $tree_buffers $eco_clock_upsize_buffer]} { incr branches }
+            }
+            if {!$branches} continue
+            set slew [get_property [get_pins [$inst getName]/X] slew_max_rise]
+            if {$slew <= $eco_clock_slew} continue
+            puts [format "eco clock upsize: %s %s -> %s, slew %.3f ns" [$inst getName] [[$inst getMaster] getName] $eco_clock_upsize_buffer $slew]
+            lappend clock_upsize [$inst getName]
+        }
+        foreach name $clock_upsize {
+            replace_cell [get_cells $name] $eco_clock_upsize_buffer
+            incr upsized
+        }
+        puts "eco clock buffers upsized: $upsized"
+    }
+
     # repair on extracted parasitics
     # pin swaps and buffer removal change nets of cells that keep their place, which the rerouting below would miss, so both are left out
     # the resizer estimates every net that it creates or changes from its Steiner tree with the corner's RC, because without a source it takes them as bare pins (EST-0027) and leaves a weak buffer on a long wire

@@ -112,6 +112,8 @@ set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_split_buffer sg13g2_buf_4
 set eco_setup_margin 0.15
 set eco_hold_margin 0.1
+set eco_clock_slew 0.16
+set eco_clock_upsize_buffer sg13g2_buf_16
 
 # the PDK's SRAM views come first: the platform's copy of the 1024x64 Liberty gives max_capacitance in farads under a pF unit
 proc kit_view {name kind corner} {
