@@ -64,7 +64,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     }
 
     # clock branches on the extracted wiring
-    # the tree is balanced on a global-route estimate, and an upper branch whose routed wire is much longer than estimated comes out late with a slow edge (clkbuf_4_10_0_clock_tap_net in run full-8: 0.31 ns of slew, its leaves 0.26 ns later than the estimate and the skew 0.71 ns), so in the first round every tree buffer that drives further tree buffers with an extracted slew above the limit is swapped for the larger buffer, before any other repair (on run full-8's routed database, 25 buffers above 0.16 ns timed on its extracted wiring before rerouting, gave a skew of 0.469 ns and an insertion delay of 3.045 ns, against 0.706 and 3.308)
+    # the tree is balanced on a global-route estimate, and an upper branch whose routed wire is much longer than estimated comes out late with a slow edge (clkbuf_4_10_0_clock_tap_net in run full-8: 0.31 ns of slew, its leaves 0.26 ns later than the estimate and the skew 0.71 ns), so in the first round every tree buffer that drives further tree buffers or clock gates with an extracted slew above the limit is swapped for the larger buffer, before any other repair (on run full-8's routed database, 25 buffers above 0.16 ns timed on its extracted wiring before rerouting, gave a skew of 0.469 ns and an insertion delay of 3.045 ns, against 0.706 and 3.308; on trial gating-2's, with clock gates counted as branches, 10 buffers gave 0.482 and 3.123 ns, against 0.715 and 3.406)
     if {$eco_round == 1} {
         set upsized 0
         set clock_upsize {}
@@ -76,7 +76,8 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
             if {[$inst isDoNotTouch] || [[$inst getMaster] getName] ni $tree_buffers} continue
             set branches 0
             foreach iterm [$net getITerms] {
-                if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in [concat $tree_buffers $eco_clock_upsize_buffer]} { incr branches }
+                set master [[[$iterm getInst] getMaster] getName]
+                if {[$iterm isInputSignal] && ($master in [concat $tree_buffers $leaf_sizes $eco_clock_upsize_buffer] || [string match sg13g2_*lgcp_* $master])} { incr branches }
             }
             if {!$branches} continue
             set slew [get_property [get_pins [$inst getName]/X] slew_max_rise]
