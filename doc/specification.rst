@@ -452,8 +452,10 @@ reset behind such a gate load their data input during reset, which no port can o
 
 Register files have one gate for each word: the packer's input queue (8 words of 46 bits),
 deferred list (32 of 41), windows (16 of 34) and plan write queue (2 of 68), the host input
-FIFO (32 of 17) and the host output word buffer (2 of 32). The write-address decode is needed
-either way, and a write then clocks one word instead of the whole file. A few registers that
+FIFO (32 of 17), the host output word buffer (2 of 32) and the sequencer's claim records (10
+of 17, a record and its found flag). The write-address decode is needed either way, and a
+write then clocks one word instead of the whole file. A claim record is also loaded when its
+search hits a window, and that condition is part of its gate's enable. A few registers that
 are loaded every cycle but read only behind a qualifier are clocked only when that qualifier
 follows: the target address returned to the sequencer, the sequencer's two plan outputs, the
 assembler's reply-buffer words and the host output side's queue word. The report queue's
@@ -481,9 +483,11 @@ write address and data are clocked only for a write.
      - words of the queues, windows and write queue, both queue fronts and the entries behind
        them, stage-6 input, plan word, dwell counts
    * - sequencer
-     - 11
+     - 26
      - period phase, plan counts, open period, plan outputs, first and next entry, address
-       index, uplink address, uplink request, tick, message
+       index, uplink address, uplink request, tick, message, and in the window match the
+       period context, ten claim records, claim under search, word counts, search candidate,
+       match answer
    * - packet interface
      - 69
      - input FIFO words, input framing, write pointer, drop count, read pointer and entry,
@@ -526,10 +530,6 @@ These registers stay on free-running clocks:
        a gate's earlier clock would shorten further
    * - ADC capture and delay-line write sequence
      - loaded in every ``adc_clk`` cycle
-   * - sequencer's window match (``rocs_sequencer_windows``: claim records, period context,
-       search and match registers)
-     - the four-state check elaborates this module on its own and has no gate wrapper
-       there, and its registers keep their hold multiplexers
    * - pipeline tags, valid flags, states and other groups under eight bits
      - too small to pay for a gate and its leaf buffer
 

@@ -523,6 +523,7 @@ module rocs_sequencer (
   rocs_sequencer_windows u_windows (
       .clk             (clk),
       .rst_n           (rst_n),
+      .scan_enable     (scan_enable),
       .boundary        (boundary),
       .phase           (last_phase_q),
       .open_valid      (open_valid_q),

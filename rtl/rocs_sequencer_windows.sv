@@ -1,6 +1,7 @@
 module rocs_sequencer_windows (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        scan_enable,
     input  logic        boundary,
     input  logic [15:0] phase,
     input  logic        open_valid,
@@ -33,13 +34,21 @@ module rocs_sequencer_windows (
   logic       generation_q;
   logic [3:0] previous_period_q;
   logic [4:0] previous_count_q;
+  logic       context_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  rocs_clock_gate u_context_clock_gate (
+      .clk        (clk),
+      .enable     (boundary || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (context_clk)
+  );
+
+  always_ff @(posedge context_clk or negedge rst_n) begin
     if (!rst_n) begin
       generation_q <= 1'b0;
       previous_period_q <= '0;
       previous_count_q <= '0;
-    end else if (boundary) begin
+    end else begin
       generation_q <= !generation_q;
       previous_period_q <= open_period;
       previous_count_q <= open_count;
@@ -58,6 +67,7 @@ module rocs_sequencer_windows (
   logic        hit_q;
   logic        window_hit;
   logic        search_finish;
+  logic        search_start;
 
   // match request state
   logic request_q;
@@ -72,8 +82,8 @@ module rocs_sequencer_windows (
   logic [4:0][1:0]       entry_valid_q;
   logic [4:0][1:0]       entry_pending_q;
   logic [4:0][1:0]       entry_generation_q;
-  logic [4:0][1:0]       entry_found_q;
-  logic [4:0][1:0][15:0] entry_record_q;
+  logic [4:0][1:0]       entry_found;
+  logic [4:0][1:0][15:0] entry_record;
   logic [4:0]            head_q;
   logic [4:0]            tail_q;
   logic [4:0]            decoder_pending;
@@ -104,23 +114,24 @@ module rocs_sequencer_windows (
     end
 
     for (genvar slot = 0; slot < 2; slot++) begin : gen_entry
-      logic searched;
+      logic        searched;
+      logic        write;
+      logic        record_clk;
+      logic        found_q;
+      logic [15:0] record_q;
 
       assign searched = search_active_q && search_decoder_q == 3'(decoder) && search_slot_q == 1'(slot);
+      assign write = push && tail_q[decoder] == 1'(slot);
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           entry_valid_q[decoder][slot] <= 1'b0;
           entry_pending_q[decoder][slot] <= 1'b0;
           entry_generation_q[decoder][slot] <= 1'b0;
-          entry_found_q[decoder][slot] <= 1'b0;
-          entry_record_q[decoder][slot] <= '0;
-        end else if (push && tail_q[decoder] == 1'(slot)) begin
+        end else if (write) begin
           entry_valid_q[decoder][slot] <= 1'b1;
           entry_pending_q[decoder][slot] <= searchable;
           entry_generation_q[decoder][slot] <= generation_q;
-          entry_found_q[decoder][slot] <= 1'b0;
-          entry_record_q[decoder][slot] <= phase - PREAMBLE_SAMPLES;
         end else begin
           if (pop && head_q[decoder] == 1'(slot)) begin
             entry_valid_q[decoder][slot] <= 1'b0;
@@ -128,12 +139,31 @@ module rocs_sequencer_windows (
           if (searched && search_finish) begin
             entry_pending_q[decoder][slot] <= 1'b0;
           end
-          if (searched && window_hit) begin
-            entry_found_q[decoder][slot] <= 1'b1;
-            entry_record_q[decoder][slot] <= {6'd0, candidate_index_q};
-          end
         end
       end
+
+      rocs_clock_gate u_record_clock_gate (
+          .clk        (clk),
+          .enable     (write || (searched && window_hit) || !rst_n),
+          .test_enable(scan_enable),
+          .gated_clk  (record_clk)
+      );
+
+      always_ff @(posedge record_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          found_q <= 1'b0;
+          record_q <= '0;
+        end else if (write) begin
+          found_q <= 1'b0;
+          record_q <= phase - PREAMBLE_SAMPLES;
+        end else begin
+          found_q <= 1'b1;
+          record_q <= {6'd0, candidate_index_q};
+        end
+      end
+
+      assign entry_found[decoder][slot] = found_q;
+      assign entry_record[decoder][slot] = record_q;
     end
   end
 
@@ -161,7 +191,7 @@ module rocs_sequencer_windows (
   // is still in flight
   logic [15:0] search_offset;
 
-  assign search_offset = entry_record_q[search_decoder_q][search_slot_q];
+  assign search_offset = entry_record[search_decoder_q][search_slot_q];
   assign window_hit = search_result
                       && search_received_q[0]
                       && !hit_q
@@ -173,40 +203,16 @@ module rocs_sequencer_windows (
                          && (search_count_q == 5'd0
                              || (search_result && search_received_q == {search_count_q - 5'd1, 1'b1}));
 
+  assign search_start = !search_active_q && decoder_pending != 5'd0;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_active_q <= 1'b0;
-      search_decoder_q <= '0;
-      search_slot_q <= 1'b0;
-      search_period_q <= '0;
-      search_count_q <= '0;
-      search_issue_q <= '0;
-      search_received_q <= '0;
-      candidate_index_q <= '0;
       hit_q <= 1'b0;
-    end else if (!search_active_q) begin
-      if (decoder_pending != 5'd0) begin
-        search_active_q <= 1'b1;
-        search_decoder_q <= first_decoder;
-        search_slot_q <= first_slot;
-        search_period_q <= same_period ? open_period : previous_period_q;
-        search_count_q <= same_period ? open_count : previous_count_q;
-        search_issue_q <= '0;
-        search_received_q <= '0;
-        hit_q <= 1'b0;
-      end
-    end else begin
-      if (search_grant) begin
-        search_issue_q <= search_issue_q + 6'd1;
-      end
-
-      if (search_result) begin
-        search_received_q <= search_received_q + 6'd1;
-        if (!search_received_q[0]) begin
-          candidate_index_q <= result_data[9:0];
-        end
-      end
-
+    end else if (search_start) begin
+      search_active_q <= 1'b1;
+      hit_q <= 1'b0;
+    end else if (search_active_q) begin
       if (window_hit) begin
         hit_q <= 1'b1;
       end
@@ -214,6 +220,71 @@ module rocs_sequencer_windows (
       if (search_finish) begin
         search_active_q <= 1'b0;
       end
+    end
+  end
+
+  // claim under search
+  logic search_clk;
+
+  rocs_clock_gate u_search_clock_gate (
+      .clk        (clk),
+      .enable     (search_start || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_decoder_q <= '0;
+      search_slot_q <= 1'b0;
+      search_period_q <= '0;
+      search_count_q <= '0;
+    end else begin
+      search_decoder_q <= first_decoder;
+      search_slot_q <= first_slot;
+      search_period_q <= same_period ? open_period : previous_period_q;
+      search_count_q <= same_period ? open_count : previous_count_q;
+    end
+  end
+
+  // word counts
+  logic count_clk;
+
+  rocs_clock_gate u_count_clock_gate (
+      .clk        (clk),
+      .enable     (search_start || (search_active_q && (search_grant || search_result)) || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_issue_q <= '0;
+      search_received_q <= '0;
+    end else if (!search_active_q) begin
+      search_issue_q <= '0;
+      search_received_q <= '0;
+    end else begin
+      search_issue_q <= search_issue_q + {5'd0, search_grant};
+      search_received_q <= search_received_q + {5'd0, search_result};
+    end
+  end
+
+  // candidate from the first word of each pair
+  logic candidate_clk;
+
+  rocs_clock_gate u_candidate_clock_gate (
+      .clk        (clk),
+      .enable     ((search_active_q && search_result && !search_received_q[0]) || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (candidate_clk)
+  );
+
+  always_ff @(posedge candidate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      candidate_index_q <= '0;
+    end else begin
+      candidate_index_q <= result_data[9:0];
     end
   end
 
@@ -233,14 +304,16 @@ module rocs_sequencer_windows (
   logic       match_ready_q;
   logic       match_found_q;
   logic [9:0] match_index_q;
+  logic       match_update;
+  logic       match_clk;
 
   assign head_slot = head_q[match_decoder];
   assign head_valid = entry_valid_q[match_decoder][head_slot];
-  assign head_found = head_valid && entry_found_q[match_decoder][head_slot];
+  assign head_found = head_valid && entry_found[match_decoder][head_slot];
   assign record_ready = request_q && !reading_q && !entry_pending_q[match_decoder][head_slot];
   assign answer_missing = record_ready && !head_found;
   assign address_request = record_ready && head_found;
-  assign address_index = entry_record_q[match_decoder][head_slot][9:0];
+  assign address_index = entry_record[match_decoder][head_slot][9:0];
   assign answer = head_valid && (answer_missing || (reading_q && address_ready));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -248,8 +321,6 @@ module rocs_sequencer_windows (
       request_q <= 1'b0;
       reading_q <= 1'b0;
       match_ready_q <= 1'b0;
-      match_found_q <= 1'b0;
-      match_index_q <= '0;
     end else begin
       match_ready_q <= 1'b0;
 
@@ -258,17 +329,37 @@ module rocs_sequencer_windows (
       end else if (answer_missing) begin
         request_q <= 1'b0;
         match_ready_q <= 1'b1;
-        match_found_q <= 1'b0;
-        match_index_q <= '0;
       end else if (address_grant) begin
         reading_q <= 1'b1;
       end else if (reading_q && address_ready) begin
         request_q <= 1'b0;
         reading_q <= 1'b0;
         match_ready_q <= 1'b1;
-        match_found_q <= target_address == match_address;
-        match_index_q <= target_address == match_address ? address_index : 10'd0;
       end
+    end
+  end
+
+  // answer
+  // an address grant needs a record that is not being read, so it never meets a returned address
+  assign match_update = !match_valid && (answer_missing || (reading_q && address_ready));
+
+  rocs_clock_gate u_match_clock_gate (
+      .clk        (clk),
+      .enable     (match_update || !rst_n),
+      .test_enable(scan_enable),
+      .gated_clk  (match_clk)
+  );
+
+  always_ff @(posedge match_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_found_q <= 1'b0;
+      match_index_q <= '0;
+    end else if (answer_missing) begin
+      match_found_q <= 1'b0;
+      match_index_q <= '0;
+    end else begin
+      match_found_q <= target_address == match_address;
+      match_index_q <= target_address == match_address ? address_index : 10'd0;
     end
   end
 

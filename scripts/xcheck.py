@@ -18,8 +18,11 @@ SRAMS = [
 ]
 
 # Icarus cannot index a multi-dimensional packed array by a variable in a continuous
-# assignment, so these modules are elaborated by Yosys first and simulated as plain Verilog
+# assignment, so these modules are elaborated by Yosys first and simulated as plain Verilog.
+# Their clock gate wrappers stay black boxes there, and Icarus takes the wrapper from the RTL
+# with the kit's gate model
 ELABORATED = ["rocs_sequencer_windows"]
+GATE_WRAPPER = "rocs_clock_gate.sv"
 
 
 def fail(message):
@@ -44,6 +47,10 @@ def simulate(rtl, work):
     if not sources:
         fail(f"no RTL in {rtl}")
 
+    wrapper = os.path.join(rtl, GATE_WRAPPER)
+    if wrapper not in sources:
+        fail(f"{wrapper} is missing")
+
     elaborated = []
     for module in ELABORATED:
         source = os.path.join(rtl, module + ".sv")
@@ -51,7 +58,8 @@ def simulate(rtl, work):
             fail(f"{source} is missing")
         sources.remove(source)
         target = os.path.join(work, module + ".v")
-        run(["yosys", "-q", "-p", f"read_slang --top {module} --ignore-assertions {source}; proc; opt_clean; "
+        run(["yosys", "-q", "-p", f"read_verilog -sv -lib {wrapper}; "
+             f"read_slang --top {module} --ignore-assertions {source}; proc; opt_clean; "
              f"write_verilog -noattr {target}"], os.path.join(work, module + ".log"))
         elaborated.append(target)
 
