@@ -12,7 +12,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES PLANNED_CELL_AREA
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff clock_report clock_levels clock_report_bad check_floorplan scan_shift xcheck lockstep ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff clock_report clock_levels clock_report_bad gate_hold gate_hold_bad check_floorplan scan_shift xcheck lockstep ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
 all: place
 
 # a stamp file is rewritten only when the hash of what it covers changes, so stages follow content and not dates
@@ -128,6 +128,22 @@ clock_report_bad: $(BUILD)/final.odb
 	    echo "clock_report accepted an insertion delay limit of 1.0 ns"; exit 1; \
 	else \
 	    grep FAIL $(BUILD)/reports/clock_report_bad.txt; echo "limit below the measured value refused as it must be"; \
+	fi
+
+# worst hold at the fast corner into the registers below each clock gate of clk, in every mode, against release 1.2's hold target
+gate_hold: $(BUILD)/final.odb
+	$(OPENROAD) scripts/gate_hold.tcl
+
+# a limit of a whole core clock period, above any hold slack that a gate's registers can show, must fail the script
+gate_hold_bad: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/logs
+	@rm -f $(BUILD)/reports/gate_hold_bad.txt
+	@if GATE_HOLD_LIMIT=10.0 GATE_HOLD_REPORT=$(BUILD)/reports/gate_hold_bad.txt \
+	    $(OPENROAD) scripts/gate_hold.tcl > $(BUILD)/logs/gate_hold_bad.log 2>&1; then \
+	    echo "gate_hold accepted a hold limit of 10.0 ns"; exit 1; \
+	else \
+	    grep -m 3 FAIL $(BUILD)/reports/gate_hold_bad.txt; \
+	    echo "$$(grep -c FAIL $(BUILD)/reports/gate_hold_bad.txt) misses, limit above the measured hold refused as it must be"; \
 	fi
 
 # scan shift through every chain of the final netlist, and a netlist with one link cut must fail
