@@ -466,4 +466,6 @@ far, and says what has not.
        registers sit below an open gate and a leaf buffer, at the same depth as the gated
        ones. Leaves are sized, the trunk and the upper levels are kept, and balance buffers
        trim the rest. The targets are release 1.1's skew and insertion delay.
-     - project clock report on run gating-2 (skew 0.715 ns, insertion delay 3.406 ns before the ECO); not yet met
+     - project clock report on run gating-3 (skew 0.520 ns, insertion delay 3.149 ns on the routed
+       database before the ECO, within release 1.1's figures of run full-5); not yet run on a
+       final database

@@ -10,10 +10,9 @@ timing assumes inputs driven by the equivalent of ``sg13g2_buf_4`` and 5 pF on e
 The position, cell and function of each pad are listed in the Pinout document, which names
 the run whose layout it was taken from.
 
-Every measured figure here names the run that produced it. Run full-8 checked release 1.1
-with the whole sign-off and the project's own checks. It describes release 1.1 (commit 4cb1cf2),
-which is not signed off: the project's clock report reads 0.711 ns of skew against the 0.6
-ns limit, and sign-off's DRC had not ended when this was written. The run record
+Every measured figure here names the run that produced it. Run full-9 built release 1.1
+(commit b40fcd0) with the whole sign-off and the project's own checks and ended SIGNOFF
+PASS, with every own check passing. The run record
 lists the figures and the checks that ran.
 
 Clocks
@@ -189,7 +188,7 @@ timed with 10 ns of external delay at that rate. The test access port is not sca
      - Clock
      - Scan in
      - Scan out
-     - Flops, run full-8
+     - Flops, run full-9
    * - 0 to 5
      - ``clk``
      - ``hin_data[0]`` to ``hin_data[5]``

@@ -547,24 +547,24 @@ bist. The valid window at the pins is:
 
    * - Corner
      - Valid before the rising edge, required
-     - Valid before the rising edge, run full-8
+     - Valid before the rising edge, run full-9
      - Held after the rising edge, required
-     - Held after the rising edge, run full-8
+     - Held after the rising edge, run full-9
    * - slow (1.08 V, 125 C)
      - 5.0 ns
-     - 6.88 ns
+     - 6.92 ns
      - 0 ns
-     - 1.45 ns
+     - 1.43 ns
    * - typical (1.2 V, 25 C)
      - 5.0 ns
-     - 7.93 ns
+     - 7.96 ns
      - 0 ns
-     - 0.72 ns
+     - 0.71 ns
    * - fast (1.32 V, -40 C)
      - 5.0 ns
-     - 8.50 ns
+     - 8.53 ns
      - 0 ns
-     - 0.36 ns
+     - 0.35 ns
 
 A measured figure is the required one plus the worst output setup or hold slack of the 17
 outputs in func and bist at that corner. The slack already carries the clock uncertainty

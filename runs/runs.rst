@@ -224,6 +224,26 @@ without the SRAMs. A dash means the stage was not reached.
      - 0
      - 0 (router)
      - -
+   * - full-9
+     - b40fcd0
+     - release 1.1: whole ``make signoff``, ``make handoff``, ``make pinout`` and ``make
+       pin_timing`` from a clean clone; SIGNOFF PASS, own checks pass (skew 0.440 ns)
+     - +0.188
+     - 0
+     - +0.099
+     - 0
+     - 0 (router); 0 deck markers
+     - 1.178
+   * - gating-3
+     - a3698eb
+     - all 214 gates and the ECO's clock swap: route, 4 threads; ECO stopped in its first
+       round
+     - +0.307 (global route)
+     - -
+     - +0.236 (global route)
+     - 0
+     - 0 (router)
+     - -
 
 Records:
 
@@ -245,5 +265,7 @@ Records:
 - ``full-6.rst``: the whole run of 3840e72 and the ECO's setup miss on its extracted wiring
 - ``gating-1.rst``: trial of clock gating and a tree through the gates for release 1.2
 - ``full-7.rst``: the release 1.1 run that a machine shutdown stopped
-- ``full-8.rst``: release 1.1, the whole sign-off run from a clean clone
+- ``full-8.rst``: the first whole run of 4cb1cf2 from a clean clone, stopped during DRC
 - ``gating-2.rst``: the committed clock gating and tree through the gates, routed trial
+- ``full-9.rst``: release 1.1, the whole sign-off run with the ECO's clock buffer swap
+- ``gating-3.rst``: the gated design with the sequencer's gates, routed trial
