@@ -168,6 +168,9 @@ signoff: $(BUILD)/final.gds
 	signoff run signoff/rocs_chip.toml -j 8 --record --out $(SIGNOFF_OUT) || failed=1; \
 	$(MAKE) --no-print-directory clock_report || failed=1; \
 	$(MAKE) --no-print-directory clock_report_bad || failed=1; \
+	$(MAKE) --no-print-directory clock_levels || failed=1; \
+	$(MAKE) --no-print-directory gate_hold || failed=1; \
+	$(MAKE) --no-print-directory gate_hold_bad || failed=1; \
 	$(MAKE) --no-print-directory check_floorplan || failed=1; \
 	$(MAKE) --no-print-directory scan_shift || failed=1; \
 	$(MAKE) --no-print-directory xcheck || failed=1; \

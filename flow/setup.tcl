@@ -113,7 +113,8 @@ set antenna_rounds 3
 set decap_cell sg13g2_decap_8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_split_buffer sg13g2_buf_4
-set eco_setup_margin 0.15
+# release 1.1 ended at +0.188 ns of setup with a margin of 0.15 ns; release 1.2 asks for at least +0.2 ns at the slow corner in func and bist
+set eco_setup_margin 0.25
 set eco_hold_margin 0.1
 set eco_clock_slew 0.16
 set eco_clock_upsize_buffer sg13g2_buf_16
