@@ -118,6 +118,7 @@ set eco_setup_margin 0.25
 set eco_hold_margin 0.1
 set eco_clock_slew 0.16
 set eco_clock_upsize_buffer sg13g2_buf_16
+set transmit_register sg13g2_sdfrbpq_2
 
 # the PDK's SRAM views come first: the platform's copy of the 1024x64 Liberty gives max_capacitance in farads under a pF unit
 proc kit_view {name kind corner} {
