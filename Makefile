@@ -12,7 +12,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES PLANNED_CELL_AREA
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff clock_report clock_levels clock_report_bad gate_hold gate_hold_bad check_floorplan scan_shift xcheck lockstep ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff clock_report clock_levels clock_report_bad gate_hold gate_hold_bad check_floorplan scan_shift xcheck lockstep gating_bench ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
 all: place
 
 # a stamp file is rewritten only when the hash of what it covers changes, so stages follow content and not dates
@@ -155,6 +155,10 @@ scan_shift: $(BUILD)/final.odb
 xcheck:
 	python3 scripts/xcheck.py
 	python3 scripts/xcheck.py --bad tests/cases/xcheck_bad/hout_valid_without_reset.patch
+
+# the gating bench on the RTL, and on each mutant in tests/cases/gating_mutants, which it must catch
+gating_bench:
+	scripts/gating_bench.sh
 
 # the packer in lockstep with its version before the stage-6 change, each planted fault must show at the ports
 lockstep:

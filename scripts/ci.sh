@@ -36,6 +36,7 @@ signoff_step() {
 step "reference model tests" python3 -m pytest -q -p no:cacheprovider tests/test_model.py
 step "sign-off lock, design, bench, coverage and mutants" signoff_step build/ci_function --only lock,design,bench,coverage,mutants
 step "packer lockstep against its previous version" make lockstep
+step "gating bench and its mutants" make gating_bench
 step "flow through placement" make place
 step "floorplan and scan targets" make check_floorplan
 step "sign-off early on the placed database" signoff_step build/ci_early --early build/rocs_chip/place.odb

@@ -75,6 +75,12 @@ top = "rocs_registers_tb"
 files = ["tests/rocs_registers_tb.sv"]
 plusargs = ["+test=registers"]
 
+# scan enable opening every clock gate, and the uplink address held from its arrival to its transmission
+[[extra_bench]]
+top = "rocs_gating_tb"
+files = ["tests/rocs_gating_tb.sv", "tb/rocs_tb_uplink_receiver.sv"]
+plusargs = ["+test=gating"]
+
 # scan flops, the scan-enable net and the chain links are added by the flow
 [[inserted]]
 hold = { test_mode = 0 }
