@@ -10,8 +10,8 @@ timing assumes inputs driven by the equivalent of ``sg13g2_buf_4`` and 5 pF on e
 The position, cell and function of each pad are listed in the Pinout document, which names
 the run whose layout it was taken from.
 
-Every measured figure here names the run that produced it. Run full-9 built release 1.1
-(commit b40fcd0) with the whole sign-off and the project's own checks and ended SIGNOFF
+Every measured figure here names the run that produced it. Run full-11 built release 1.2
+(commit 70b50e3) with the whole sign-off and the project's own checks and ended SIGNOFF
 PASS, with every own check passing. The run record
 lists the figures and the checks that ran.
 
@@ -188,7 +188,7 @@ timed with 10 ns of external delay at that rate. The test access port is not sca
      - Clock
      - Scan in
      - Scan out
-     - Flops, run full-9
+     - Flops, run full-11
    * - 0 to 5
      - ``clk``
      - ``hin_data[0]`` to ``hin_data[5]``
@@ -295,31 +295,33 @@ estimate from the activity of the run ``workload``.
    :widths: 60 20 20
 
    * - Power
-     - Run full-5
+     - Run full-11
      - Share
    * - power virus, total
-     - 119.8 mW
+     - 83.7 mW
      - 100%
    * - memories
      - 52.6 mW
-     - 44%
-   * - sequential cells
-     - 31.2 mW
-     - 26%
+     - 63%
    * - clock network
-     - 24.8 mW
-     - 21%
+     - 15.5 mW
+     - 18%
    * - pads
      - 9.7 mW
-     - 8%
+     - 12%
+   * - sequential cells
+     - 5.1 mW
+     - 6%
    * - combinational cells
-     - 1.4 mW
+     - 0.8 mW
      - 1%
    * - sustained workload, core only (estimate)
-     - 59.3 mW
+     - 43.8 mW
      -
 
-The pads draw 7 mW more than in run full-3, most of it the forwarded ``hout_clk`` driving
+Most registers are clocked through gates (the specification's section Clock gating), so
+the flip-flops and the clock network draw 20.6 mW at the power virus, against 55.6 mW in
+release 1.1 (run full-9). The pads' 9.7 mW are mostly the forwarded ``hout_clk`` driving
 5 pF at 100 MHz.
 
 The core grid is fed from the five VDD and five VSS pads alone. The limit is 2% static drop
@@ -333,44 +335,44 @@ pads' own current is left out.
 
    * - Static drop
      - Limit
-     - VDD, run full-5
-     - VSS, run full-5
-   * - power virus, sign-off (119.8 mW)
+     - VDD, run full-11
+     - VSS, run full-11
+   * - power virus, sign-off (83.7 mW)
      - 1.6%
-     - 0.921% (11.05 mV)
-     - 0.478% (5.73 mV)
+     - 0.512% (6.14 mV)
+     - 0.444% (5.33 mV)
    * - power virus at 1.25 times its power, scaled from sign-off's pin voltages
      - 2%
-     - 1.151%
-     - 0.597%
+     - 0.640%
+     - 0.555%
    * - sustained workload at 1.25 times its power (estimate)
      - 2%
-     - 0.815%
-     - 0.391%
+     - 0.486%
+     - 0.469%
 
-The worst VDD point lies in one row of rails along the south edge of the delay line. The
-decoders' own cells see at most 0.640% and the clock trunk's buffers 0.616% at 1.25 times
-(``make ir_hotspots``).
+In run full-5 (release 1.0, 119.8 mW) the worst VDD point lay in one row of rails along the
+south edge of the delay line, the decoders' own cells saw at most 0.640% and the clock
+trunk's buffers 0.616% at 1.25 times (``make ir_hotspots``).
 
 .. figure:: ir_power_virus_VDD.png
    :width: 48%
 
-   Static drop on VDD at 1.25 times the power-virus power, run full-5
+   Static drop on VDD at 1.25 times the power-virus power, run full-9
 
 .. figure:: ir_power_virus_VSS.png
    :width: 48%
 
-   Static drop on VSS at 1.25 times the power-virus power, run full-5
+   Static drop on VSS at 1.25 times the power-virus power, run full-9
 
 .. figure:: ir_workload_VDD.png
    :width: 48%
 
-   Static drop on VDD at 1.25 times the sustained workload's power, run full-5 (estimate)
+   Static drop on VDD at 1.25 times the sustained workload's power, run full-9 (estimate)
 
 .. figure:: ir_workload_VSS.png
    :width: 48%
 
-   Static drop on VSS at 1.25 times the sustained workload's power, run full-5 (estimate)
+   Static drop on VSS at 1.25 times the sustained workload's power, run full-9 (estimate)
 
 Pin timing
 ----------

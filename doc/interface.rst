@@ -547,24 +547,24 @@ bist. The valid window at the pins is:
 
    * - Corner
      - Valid before the rising edge, required
-     - Valid before the rising edge, run full-9
+     - Valid before the rising edge, run full-11
      - Held after the rising edge, required
-     - Held after the rising edge, run full-9
+     - Held after the rising edge, run full-11
    * - slow (1.08 V, 125 C)
      - 5.0 ns
-     - 6.92 ns
+     - 7.01 ns
      - 0 ns
-     - 1.43 ns
+     - 1.40 ns
    * - typical (1.2 V, 25 C)
      - 5.0 ns
-     - 7.96 ns
+     - 8.01 ns
      - 0 ns
-     - 0.71 ns
+     - 0.69 ns
    * - fast (1.32 V, -40 C)
      - 5.0 ns
-     - 8.53 ns
+     - 8.56 ns
      - 0 ns
-     - 0.35 ns
+     - 0.34 ns
 
 A measured figure is the required one plus the worst output setup or hold slack of the 17
 outputs in func and bist at that corner. The slack already carries the clock uncertainty

@@ -244,6 +244,36 @@ without the SRAMs. A dash means the stage was not reached.
      - 0
      - 0 (router)
      - -
+   * - full-10
+     - 09b5ce2
+     - whole ``make signoff`` of the gated design from a clean clone; SIGNOFF FAIL on the
+       output setup of tx_data[3], own checks pass (skew 0.484 ns, 83.7 mW)
+     - -0.025
+     - -0.025
+     - +0.073
+     - 0
+     - 0 (router); 0 deck markers
+     - 1.116
+   * - rebuild-1.1
+     - b40fcd0
+     - release 1.1 rebuilt to its final database; sign-off's power and slack only, clock
+       report and tree by level (skew 0.422 ns)
+     - +0.130
+     - 0
+     - +0.096
+     - 0
+     - -
+     - -
+   * - full-11
+     - 70b50e3
+     - release 1.2: whole ``make signoff``, ``make handoff``, ``make pinout`` and ``make
+       pin_timing`` from a clean clone; SIGNOFF PASS, own checks pass (skew 0.467 ns, 83.7 mW)
+     - +0.418
+     - 0
+     - +0.075
+     - 0
+     - 0 (router); 0 deck markers
+     - 1.116
 
 Records:
 
@@ -269,3 +299,7 @@ Records:
 - ``gating-2.rst``: the committed clock gating and tree through the gates, routed trial
 - ``full-9.rst``: release 1.1, the whole sign-off run with the ECO's clock buffer swap
 - ``gating-3.rst``: the gated design with the sequencer's gates, routed trial
+- ``full-10.rst``: the first whole run of the gated design, and the transmitter registers'
+  output setup
+- ``rebuild-1.1.rst``: release 1.1 rebuilt for the before side of release 1.2
+- ``full-11.rst``: release 1.2, the whole sign-off run of the gated design

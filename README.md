@@ -17,145 +17,169 @@ packets and reports in [doc/interface.rst](doc/interface.rst), and the review of
 [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/runs.rst).
 
+## Release 1.2
+
+Release 1.2 is commit 70b50e3. It recovers clock power: the registers with a load enable
+are clocked through gates, and the tree is built through the gates with leaf buffers sized
+to their loads. Run full-11 ([runs/full-11.rst](runs/full-11.rst)) built it with `make
+signoff` from a clean clone beside the working checkout, into an empty build folder on 8
+threads, through the whole sign-off command with `--record` and the project's own checks,
+followed by `make handoff`, `make pinout` and `make pin_timing`. Verdict: SIGNOFF PASS
+(29 checks passed, the rest not applicable), and every own check of `make signoff`
+passed. To build release 1.2, check out 70b50e3 and run `make signoff`.
+
+Run full-10 ([runs/full-10.rst](runs/full-10.rst)) built 09b5ce2, the same design without
+the ECO's sizing of the transmitter registers, and ended SIGNOFF FAIL on one item: the output
+setup of `tx_data[3]` at the slow corner, -0.025 ns, through 222 fF of routed wire on a
+drive-1 register. The flow's view leaves the forwarded-clock outputs out of repair, so the
+ECO's first round now gives the four transmitter data registers `sg13g2_sdfrbpq_2`
+(+0.70 ns in run full-11).
+
+Changes since release 1.1:
+
+- RTL (ff4bc85, a3698eb). Every register group of eight bits or more with a load enable is
+  clocked through `rocs_clock_gate` (`sg13g2_slgcp_1`), one gate per group and at most one
+  per register, with the hold multiplexers gone: 214 gates and 8,417 of 9,180 flip-flops
+  gated. Every gate is open while its domain is in reset, and its test enable is the scan
+  enable (review cases PR-1 and PR-2). The gates are in the RTL rather than left to
+  synthesis, because the power report of release 1.0 put 56.0 of 119.8 mW in flip-flops and
+  the clock network, and because each gate's reset and test enable must be stated where the
+  equivalence and four-state checks see them. The specification's section Clock gating
+  lists the groups, the registers that stay free-running and why, and what capture tests.
+- Tree (6869f2d, 3a13e67). Each gate is copied once for each group of at most eight of its
+  registers beside them, and every copy drives one leaf buffer sized to its load.
+  Free-running registers in a gated clock sit below an open gate and a leaf buffer at the
+  same depth, so every register meets the same cells, and balance buffers trim what is left
+  (PR-3, PR-4).
+- ECO (5aeb3f1, 70b50e3). The first round's swap of slow upper clock buffers counts clock
+  gates and sized leaf buffers as branches, and it sizes the transmitter data registers. The
+  setup margin of its repair is 0.25 ns, for release 1.2's +0.2 ns.
+- Own checks. `make signoff` also runs `make clock_levels` (the tree by level) and `make
+  gate_hold` (the worst fast-corner hold below each gate of clk in func, shift and bist,
+  against 0.05 ns, with a bad limit that must fail). The gating bench (`make gating_bench`,
+  in CI and in sign-off as an extra bench) checks that the scan enable opens every gate and
+  that the uplink carries the address that arrived with its target; it catches the two
+  mutants that run full-10 left there.
+
+Release 1.2 against release 1.1 (sign-off's figures; release 1.1's are run full-9's, and its
+tree and units are from its rebuild, [runs/rebuild-1.1.rst](runs/rebuild-1.1.rst), whose power
+equals full-9's):
+
+| Figure | Target | Release 1.1 | Release 1.2 (run full-11) |
+|---|---|---|---|
+| power at the power virus | at most 102 mW | 119.342 mW | 83.734 mW |
+| sequential plus clock network | at most 38 mW | 31.23 + 24.34 = 55.57 mW | 5.14 + 15.46 = 20.60 mW |
+| combinational, pads, memories | | 1.42, 9.71, 52.64 mW | 0.78, 9.71, 52.64 mW |
+| setup, slow corner, func and bist | at least +0.2 ns | +0.188 ns | +0.418 ns |
+| hold, every mode and corner | at least +0.05 ns | +0.099 ns | +0.075 ns |
+| hold below the clock gates (own script) | at least +0.05 ns | - | +0.075 ns |
+| skew of clk (own script) | no worse than 0.578 ns | 0.440 ns | 0.467 ns |
+| insertion delay of clk (own script) | no worse than 3.190 ns | 2.978 ns | 2.996 ns |
+| static IR at 1.25 times the power virus | at most 1.151% per rail | 0.878% VDD, 0.601% VSS | 0.640% VDD, 0.555% VSS |
+| static IR of the workload at 1.25 times (own estimate) | reported | 0.620% VDD, 0.360% VSS at 58.9 mW | 0.486% VDD, 0.469% VSS at 43.8 mW |
+| utilization, start and finished | reported, no padding | 53.7%, 56.3% | 50.8%, 56.8% |
+| synthesis cells | | 62,114 | 46,351 |
+| wire | | 3.81 m | 3.51 m |
+| clock tree cells (own script) | | 3,172: 5 gates, 1,359 balance buffers | 5,989: 2,393 gate cells, 771 balance buffers |
+
+The targets of skew and insertion delay are the figures that release 1.1's requirements
+quote from run full-5. Against run full-9's own figures, release 1.2's skew is
+0.027 ns wider and its insertion delay 0.018 ns longer.
+
+Power by unit, from sign-off's instance table (`scripts/power_units.py`; the memories'
+configured accesses, 52.6 mW, are outside it):
+
+| Unit | Release 1.1 (mW) | Release 1.2 (mW) |
+|---|---|---|
+| clock tree at the top level | 24.31 | 11.45 |
+| `u_packer` | 13.10 | 3.45 |
+| pads | 9.71 | 9.72 |
+| `u_hostif` | 8.40 | 2.47 |
+| `gen_decoder[*].u_decoder` (three) | 6.94 | 2.21 |
+| `u_sequencer` | 2.81 | 0.64 |
+| `u_delay_line` | 0.81 | 0.80 |
+| `u_sfe` | 0.63 | 0.33 |
+| `u_predictor` | 0.30 | 0.20 |
+| `u_mbist` | 0.05 | 0.21 |
+| other units and top-level cells | 0.52 | 0.50 |
+| sum of the instance table | 67.58 | 31.97 |
+
+The tree by level is in [runs/full-11.rst](runs/full-11.rst) and, for release 1.1, in
+[runs/rebuild-1.1.rst](runs/rebuild-1.1.rst). Release 1.1 hung 8,444 clock pins at levels 8
+to 11 behind up to five balance buffers in series (1,359 in all). Release 1.2 hangs 7,149 of
+them at level 11 with none and 1,285 with one, and has 771 balance buffers left; the 2,393
+gate cells and their 2,394 leaf buffers replace 983 leaf buffers of `sg13g2_buf_8`.
+
 ## Release 1.1
 
-Release 1.1 is commit b40fcd0, on the branch `release-1.1`, which is 4cb1cf2 with one
-change in the ECO stage. Run full-9 ([runs/full-9.rst](runs/full-9.rst)) built it with
-`make signoff` from a clean clone into an empty build folder on 8 threads, through the whole
-sign-off command with `--record` and the project's own checks, followed by `make handoff`,
-`make pinout` and `make pin_timing`. Verdict: SIGNOFF PASS (29 checks passed, the rest not applicable), and every own check of
-`make signoff` passed. The branch is merged into main at
-5e53243. To build release 1.1, check out b40fcd0 (`git checkout release-1.1`).
-
-Run full-8 ([runs/full-8.rst](runs/full-8.rst)) built 4cb1cf2 the same way, passed 30
-sign-off checks and was stopped during DRC, with no
-verdict. Its own clock report failed skew (0.711 ns against 0.6 ns), because a few upper
-branches of the tree drive long routed wires with one `sg13g2_buf_8`, and the tree stage
-balances on a global-route estimate that reads those wires short. The ECO stage now swaps
-such a buffer for `sg13g2_buf_16` when its extracted slew exceeds 0.16 ns, in its first
-round (25 buffers in full-9, skew 0.440 ns after that round's rerouting). Run full-7, of
-4cb1cf2 too, was stopped by a machine shutdown during DRC ([runs/full-7.rst](runs/full-7.rst)).
-
-Changes since release 1.0:
-
-- Limits. The locked routing bar stands at TopMetal2, because the routing check counts a
-  net's ports with its wires and the ports of this chip are its bond pads on TopMetal2. Two
-  goals hold the check's signal wire on TopMetal1 and TopMetal2 at zero, so sign-off itself
-  judges that no signal or clock wire runs above Metal5. The pending row that release 1.0
-  carried for this check is gone and `signoff/pending` is empty. The floorplan check keeps
-  its own lines on signal wiring and port layers.
-- Testbench. `tb/` and the bench's cases (`tests/cases/adc`, `packer`, `power_virus`,
-  `replies`, `workload`) are locked as they stood at release 1.0. The model still writes
-  those cases byte for byte, which a test in `tests/test_model.py` checks.
-- Comparison with the RTL. It now proves every point from its first reading of the RTL,
-  with nothing left to random runs ([runs/rtl-comparison.rst](runs/rtl-comparison.rst)).
-  The predictor's `range_step` holds one sign bit formed from the operands, because bits 31
-  and 32 of the product were two copies of its sign that the proof could not reach through
-  the multiplier. Synthesis keeps every register as its own flop under its RTL name, where
-  it used to merge 13 registers with twins of the same value. The comparison runs in the
-  sign-off command's own process, beside the other checks' work in that process, so it slows
-  in a whole run (207 s alone and 895 s beside the simulations, on full-5's database). In run
-  full-9 it proved every point from its first reading and passed 1,288 s into the run.
-- Lockstep. The packer's comparison with its version before 49c5919 is committed
-  (`make lockstep`, in CI) with eleven planted faults that it must show at the ports. The
-  lockstep that the design review cited before was never committed, and its working copy
-  counted differences without failing. The committed one passed 3,800 seeds of 200,000
-  cycles.
-- ECO. A setup or hold miss on the extracted wiring starts a further repair round, up to
-  three, after run full-6 ended its ECO at -0.424 ns with a fanout buffer on a detoured net
-  ([runs/full-6.rst](runs/full-6.rst)). The first round swaps slow upper clock buffers
-  (above).
-
-The RTL was frozen at 92dba1e and changed after the freeze three times up to release 1.1,
-each with its reason: the forwarded host clock, its data delay and the scan enable on
-`hin_data[8]` (review cases CR-1 to CR-5), the packer's stage-6 loop (the sign-off slack
-report of run full-3, review cases P1 to P14), and the predictor's range sign (the comparison
-report of a whole run, [runs/rtl-comparison.rst](runs/rtl-comparison.rst)). Release 1.1's
-RTL is that of 3840e72. Commits ff4bc85 and a3698eb change it for release 1.2 (clock gating,
-below), with sign-off's power report of release 1.0 as the reason: flip-flops and the clock
-network took 56.0 of its 119.8 mW at the power virus.
+Release 1.1 is commit b40fcd0, on the branch `release-1.1`, which is 4cb1cf2 with one change
+in the ECO stage. Run full-9 ([runs/full-9.rst](runs/full-9.rst)) built it with `make signoff`
+from a clean clone, with SIGNOFF PASS (29 checks passed, the rest not applicable) and every
+own check passing. Its changes since release 1.0 were the locked routing bar at TopMetal2
+with two goals that hold signal wire to Metal5, the locked testbench, a comparison with the
+RTL that proves every point from its first reading
+([runs/rtl-comparison.rst](runs/rtl-comparison.rst)), the committed lockstep of the packer
+and its planted faults (`make lockstep`), and the ECO's further repair rounds and swap of slow
+upper clock buffers. To build release 1.1, check out b40fcd0 (`git checkout release-1.1`).
 
 Earlier releases stay buildable from their commits: `git checkout b40fcd0 && make signoff`
-rebuilds release 1.1 as run full-9 did, and `git checkout 00377b6 && make signoff` rebuilds
+rebuilds release 1.1 as run full-9 did (run rebuild-1.1 rebuilt it to its final database on
+this machine, with the same power and +0.130 ns of setup against +0.188 ns), and `git checkout 00377b6 && make signoff` rebuilds
 release 1.0 as run full-5 did. Release 1.0's configuration includes the limits locked at the
 time, so sign-off's lock check on that checkout fails against today's lock, and its routing
 check fails on the row that its own `signoff/pending` lists. Release 1.0 was not rebuilt for
 this release.
 
-Figures of run full-9 (commit b40fcd0):
+Figures of run full-11 (commit 70b50e3):
 
-| Target | Specification | Measured (run full-9) |
+| Target | Specification | Measured (run full-11) |
 |---|---|---|
-| core clock, slow corner, 5% OCV, 300 ps | setup slack 0 or better | met, 63 of 63 slack items (sign-off); +0.188 ns |
-| hold, every corner and mode | 0 or better | met (sign-off); +0.099 ns |
-| host output at the pins against `hout_clk` | 5.0 ns setup, 0 ns hold | valid 6.92 ns before the edge (slow), held 0.35 ns after it (fast) |
-| insertion delay of clk from its pad | 3.5 ns | 2.978 ns (own script) |
-| skew of clk | 0.6 ns | 0.440 ns (own script) |
+| core clock, slow corner, 5% OCV, 300 ps | setup slack 0 or better; +0.2 ns for release 1.2 | met, 63 of 63 slack items (sign-off); +0.418 ns |
+| hold, every corner and mode | 0 or better; +0.05 ns for release 1.2 | met (sign-off); +0.075 ns |
+| host output at the pins against `hout_clk` | 5.0 ns setup, 0 ns hold | valid 7.01 ns before the edge (slow), held 0.34 ns after it (fast) |
+| transmitter outputs against `tx_clk` | 5.5 ns setup, 0 ns hold | +0.418 ns worst setup (slow), +0.456 ns worst hold (fast) |
+| insertion delay of clk from its pad | 3.5 ns | 2.996 ns (own script) |
+| skew of clk | 0.6 ns | 0.467 ns (own script) |
 | clock slew, slew, capacitance, fanout | 150 ps typical; Liberty limits | met in every mode and corner (sign-off clocks 42 of 42, electrical 28 of 28) |
-| static IR drop at 1.25 times power-virus power | 2% per rail | 0.878% VDD, 0.601% VSS (sign-off's 0.70% and 0.48% at 119.3 mW, times 1.25) |
-| static IR drop of the workload at 1.25 times | estimate, reported | 0.620% VDD, 0.360% VSS at 58.9 mW (own analysis) |
+| power at the power virus | 102 mW for release 1.2 | 83.734 mW (sign-off) |
+| static IR drop at 1.25 times power-virus power | 2% per rail; 1.151% for release 1.2 | 0.640% VDD, 0.555% VSS (sign-off's 0.512% and 0.444% at 83.7 mW, times 1.25) |
+| static IR drop of the workload at 1.25 times | estimate, reported | 0.486% VDD, 0.469% VSS at 43.8 mW (own analysis) |
 | screen of a dwell | 1,100 cycles | 1,087 cycles (bench `workload`, worst dwell) |
-| utilization | 53% at the start | 53.7% at the start, 56.3% finished |
+| utilization | 53% at the start | 50.8% at the start, 56.8% finished |
 | die | 7,139,000 to 7,140,000 um2, 92 pads | 2,672 um square (7,139,584 um2), core 1,968 um |
 | DRC | clean | clean (sign-off drc 3 of 3; 0 router markers) |
 | LVS | clean | clean (25 of 25) |
 
-## Release 1.2, in progress
-
-Release 1.2 recovers clock power, and its work is on main from ff4bc85 on. It is not signed
-off, and no whole run has built it. Its release run starts from a commit after release 1.1.
-
-- RTL (ff4bc85, a3698eb). Every register group of eight bits or more with a load enable is
-  clocked through `rocs_clock_gate`, one gate per group and at most one per register, with
-  the hold multiplexers gone: 214 gates and 8,417 of 9,180 flip-flops gated, synthesis area
-  780,324 um2 against 913,902 um2. Every gate is open while its domain is in reset, and its
-  test enable is the scan enable (review cases PR-1 and PR-2). The specification's section
-  Clock gating lists the groups, the registers that stay free-running and why, and what
-  capture tests. Since a3698eb the sequencer's window match is gated too, and the four-state
-  check reads the gate wrapper as a black box when it elaborates that module. Bench (15 of
-  15 runs), coverage, mutants, lockstep and the four-state check pass in CI at 0172345.
-- Tree (6869f2d, 3a13e67). Each gate is copied once for each group of at most eight of its
-  registers, and every copy drives one sized leaf buffer. Free-running registers in a gated
-  clock sit below an open gate and a leaf buffer at the same depth, so gated and free-running
-  registers meet the same cells. A scan-enable leaf that the copies' test enables crowd past
-  the fanout limit gets a twin.
-- ECO (5aeb3f1). The first round's swap of slow upper clock buffers counts clock gates and
-  sized leaf buffers as branches.
-- `make gate_hold` reports the worst fast-corner hold into the registers below each gate of
-  clk in func, shift and bist against 0.05 ns, and fails below it.
-- Trial gating-3 ([runs/gating-3.rst](runs/gating-3.rst)): routed on 4 threads at a3698eb, with all 214 gates: skew 0.520 ns and insertion delay
-  3.149 ns by the project's clock report on the routed database before the ECO, against
-  0.715 ns and 3.406 ns on gating-2. Its ECO was stopped in the first round, so no power,
-  slack or gate simulation figure of it exists.
-
-Open before a release run of 1.2: the ECO and whole sign-off on the gated tree (gate
-simulation, scan shift and crossings in shift on a gated final netlist, power, IR, `make
-gate_hold`), and the mutant of the uplink address gate's enable that no bench run reaches.
-
 ## Closed and open
 
-Closed on run full-9 (release 1.1, b40fcd0), by sign-off with SIGNOFF PASS: lock, design,
+Closed on run full-11 (release 1.2, 70b50e3), by sign-off with SIGNOFF PASS: lock, design,
 size, structure, bench (nine runs), placement, antenna, coverage, crossings, equivalence,
 grid, parasitics, electrical, every slack check in every mode and corner, corners,
 exceptions, clocks, constrained, sdc, power, routing, the comparison of the final netlist
 with the RTL, IR drop, macros, gate simulation of the synthesized and final netlists,
 mutants, LVS, DRC and goals. The project's own checks passed on the same run: clock report
-(skew 0.440 ns, insertion delay 2.978 ns), floorplan, scan shift, four-state check and IR
-maps, each with its bad case refused. `signoff/pending` is empty.
+(skew 0.467 ns, insertion delay 2.996 ns), the tree by level, hold below the clock gates
+(+0.075 ns), floorplan, scan shift, four-state check and IR maps, each with its bad case
+refused. Every target of release 1.2 is met on that run (table above). `signoff/pending` is
+empty.
 
-Open:
-- Release 1.2 (above): the ECO and a whole run of the gated design.
+Open: nothing for release 1.2. Its skew and insertion delay meet their targets (release
+1.1's requirements quote 0.578 and 3.190 ns), but are 0.027 and 0.018 ns worse than run
+full-9's own figures.
 
 Known weaknesses:
-- Three mutants survive because no port shows them: two registers whose reset never matters
-  (pad_valid of the host input, seq_read_ready of the predictor) and a decoder's record write
-  held off (record_write). That write lands one word past the last record of the reply in
-  the decoder's own half of its buffer (word 56 after a short reply, 112 after a long one),
-  27 cycles after the last sample and at least 36 cycles before the summary; the assembler
-  reads only words 0 to N-1, and word 56 only after a long reply, which rewrites it first. A
-  bench run with a monitor on every reply-buffer port saw 128 extra writes and none of them
-  read in all nine runs with the mutant in all three decoders. Only report latency, which is
-  not specified, can differ.
+- Three mutants of sign-off's draw survive on the gated design because no port shows them,
+  all three a register left out of reset: pad_valid of the host input, and seq_read_ready
+  and fetch_sequencer of the predictor. Each is loaded on the first clock after reset, and a
+  stray 1 there meets no request: the sequencer's read request and its address state are
+  reset and idle in that cycle, so its seq_read_ready is not looked at (this is reasoning on
+  the RTL, not a proof). Sign-off's mutants check scores its draw on the locked bench: at
+  70b50e3 (run full-11) that left a fourth survivor, `hin_data[8]` stuck at 0 at the
+  scan-enable cell, which the gating bench catches; from c8dd725 the gating bench runs in
+  sign-off as an extra bench. The decoder's held-off record write (record_write), a survivor
+  of release 1.1, lands one word past the last record of a reply and is never read (a bench
+  run with a monitor on every reply-buffer port saw 128 extra writes and none of them read);
+  it is not among the gated design's survivors.
 - A second reply is found during an earlier one only when the earlier one's video lies below
   THRESHOLD, so the bench raises THRESHOLD in steps to keep every decoder busy.
 - The workload's IR maps rest on register activity from the RTL bench, propagated by the
@@ -174,7 +198,8 @@ Known weaknesses:
   read 0.711 ns of skew without it, run full-9 0.440 ns with it).
 - Sign-off's comparison of the final netlist with the RTL runs with `test_mode` at 0. It
   proves every point from its first reading, but its time follows the machine's load: 1,038
-  s into run full-7, 2,187 s into run full-8 and 1,288 s into run full-9. Patience is 6 on
+  s into run full-7, 2,187 s into run full-8, 1,288 s into run full-9 and 995 s into run
+  full-11. Patience is 6 on
   main, and 4 in release 1.1.
 - The lock check of a whole run from a clone outside this workspace finds no locked copy
   beside it and reads N/A, as in run full-8. Run full-9's clone lay beside the working
@@ -192,14 +217,16 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 
 and numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with the flow platform in
 `$FLOW_HOME/platforms/ihp-sg13g2`.
 
-Test command (what CI runs, about 20 minutes with `CI_THREADS=4` on an idle machine, 32 minutes at
-0172345 beside other runs):
+Test command (what CI runs; 1,068 s with `CI_THREADS=4` at c8dd725 beside a whole run,
+about 20 minutes on an idle machine):
 
     bash scripts/ci.sh
 
 It runs the model's tests, `signoff run signoff/rocs_chip.toml --only lock,design,bench,coverage,mutants`,
-the flow through placement (`make place`), the floorplan check and `signoff run --early` on the
-placed database, and ends with a count of passed and failed steps.
+the packer's lockstep against its previous version with its planted faults (`make lockstep`),
+the gating bench with its two mutants (`make gating_bench`), the flow through placement
+(`make place`), the floorplan check and `signoff run --early` on the placed database, and
+ends with a count of passed and failed steps; any failed step fails it.
 
 | Command | Result |
 |---|---|
@@ -211,6 +238,9 @@ placed database, and ends with a count of passed and failed steps.
 | `make pin_timing RUN=... COMMIT=...` | regenerates [doc/pin_timing.rst](doc/pin_timing.rst), the worst slack of every pin group at each corner and the host output window, from sign-off's timing reports of a whole run; a report that does not parse must fail |
 | `make check_floorplan` | floorplan and scan targets on the placed design; the bad case must be refused |
 | `make clock_report` | insertion delay and skew of clk from its pad, on parasitics extracted and scaled as sign-off's |
+| `make gate_hold` | the worst fast-corner hold into the registers below each clock gate of clk, in func, shift and bist, against 0.05 ns; `make gate_hold_bad` must fail |
+| `make lockstep` | the packer beside its version before the stage-6 change, on random seeds and with planted faults that must show at the ports |
+| `make gating_bench` | the gating bench on the RTL (scan enable opens every gate, the uplink carries the address that arrived with its target), and each mutant in `tests/cases/gating_mutants` must fail it |
 | `make clock_levels` | the clk tree's cells by level and kind, with their loads, arrivals and slews, and the balance buffers in each sink's path |
 | `make scan_shift` | a pattern through every scan chain of the final netlist; a cut chain must fail |
 | `make xcheck` | four-state simulation of the RTL: no control output unknown after reset |
