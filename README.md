@@ -112,7 +112,7 @@ gate cells and their 2,394 leaf buffers replace 983 leaf buffers of `sg13g2_buf_
 
 ## Release 1.1
 
-Release 1.1 is commit b40fcd0, on the branch `release-1.1`, which is 4cb1cf2 with one change
+Release 1.1 is commit b40fcd0 (merged into main at 5e53243), which is 4cb1cf2 with one change
 in the ECO stage. Run full-9 ([runs/full-9.rst](runs/full-9.rst)) built it with `make signoff`
 from a clean clone, with SIGNOFF PASS (29 checks passed, the rest not applicable) and every
 own check passing. Its changes since release 1.0 were the locked routing bar at TopMetal2
@@ -120,7 +120,7 @@ with two goals that hold signal wire to Metal5, the locked testbench, a comparis
 RTL that proves every point from its first reading
 ([runs/rtl-comparison.rst](runs/rtl-comparison.rst)), the committed lockstep of the packer
 and its planted faults (`make lockstep`), and the ECO's further repair rounds and swap of slow
-upper clock buffers. To build release 1.1, check out b40fcd0 (`git checkout release-1.1`).
+upper clock buffers. To build release 1.1, check out b40fcd0 (`git checkout b40fcd0`).
 
 Earlier releases stay buildable from their commits: `git checkout b40fcd0 && make signoff`
 rebuilds release 1.1 as run full-9 did (run rebuild-1.1 rebuilt it to its final database on
