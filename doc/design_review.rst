@@ -438,7 +438,7 @@ far, and says what has not.
      - Every gate's test enable is the scan enable (``test_mode`` and ``hin_data[8]``), which
        the core takes as its input ``scan_enable``, so capture and BIST keep the functional
        enables. The flow refuses a gate whose test enable is on another net.
-     - bench run ``bist`` on the RTL; on run full-11, scan shift through the 8 chains of the
+     - bench run ``bist`` on the RTL; on runs full-11 and full-12, scan shift through the 8 chains of the
        final netlist (``make scan_shift``, 0 bits wrong) and sign-off's crossings check in
        every mode (13 of 13); test ``scan_enable`` of the gating bench (``make
        gating_bench``)
@@ -449,7 +449,7 @@ far, and says what has not.
      - serious
      - Every gate's enable includes its domain's synchronized reset.
      - four-state check (``make xcheck``); sign-off's gate simulation of the synthesized and
-       final netlists of run full-11, from three random starts and from all ones (18 of 18)
+       final netlists of runs full-11 and full-12, from three random starts and from all ones (18 of 18)
    * - PR-3
      - ``sg13g2_slgcp_1`` is drive strength 1 and cannot be sized. Driving a leaf of eight
        scan flops (about 41 to 45 fF) gives 175 to 190 ps of clock slew at the typical corner,
@@ -458,7 +458,7 @@ far, and says what has not.
      - Each gate is copied once for each group of at most eight of its registers, and each
        copy drives one leaf buffer, with loads within one register of each other.
      - sign-off clocks check on run gating-2 (42 of 42, clock slew 109 ps at the typical
-       corner) and run full-11 (42 of 42)
+       corner) and runs full-11 and full-12 (42 of 42)
    * - PR-4
      - A skew target of 0.45 ns cannot be reached as written. Every tree so far measured
        0.504 to 0.779 ns after trimming, gate delay spreads about 0.19 ns with its load, and
@@ -469,7 +469,7 @@ far, and says what has not.
        registers sit below an open gate and a leaf buffer, at the same depth as the gated
        ones. Leaves are sized, the trunk and the upper levels are kept, and balance buffers
        trim the rest. The targets are release 1.1's skew and insertion delay.
-     - project clock report on run full-11's final database (skew 0.467 ns, insertion delay
+     - project clock report on the final databases of runs full-11 and full-12 (skew 0.467 ns, insertion delay
        2.996 ns, against 0.578 and 3.190 ns of run full-5 and 0.440 and 2.978 ns of run
-       full-9); ``make gate_hold`` on the same database (worst gated hold +0.075 ns at the fast
+       full-9); ``make gate_hold`` on the same databases (worst gated hold +0.075 ns at the fast
        corner in func, shift and bist)

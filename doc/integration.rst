@@ -10,8 +10,8 @@ timing assumes inputs driven by the equivalent of ``sg13g2_buf_4`` and 5 pF on e
 The position, cell and function of each pad are listed in the Pinout document, which names
 the run whose layout it was taken from.
 
-Every measured figure here names the run that produced it. Run full-11 built release 1.2
-(commit 70b50e3) with the whole sign-off and the project's own checks and ended SIGNOFF
+Every measured figure here names the run that produced it. Run full-12 built release 1.2
+(commit c8dd725) with the whole sign-off and the project's own checks and ended SIGNOFF
 PASS, with every own check passing. The run record
 lists the figures and the checks that ran.
 
@@ -188,7 +188,7 @@ timed with 10 ns of external delay at that rate. The test access port is not sca
      - Clock
      - Scan in
      - Scan out
-     - Flops, run full-11
+     - Flops, run full-12
    * - 0 to 5
      - ``clk``
      - ``hin_data[0]`` to ``hin_data[5]``
@@ -295,7 +295,7 @@ estimate from the activity of the run ``workload``.
    :widths: 60 20 20
 
    * - Power
-     - Run full-11
+     - Run full-12
      - Share
    * - power virus, total
      - 83.7 mW
@@ -335,8 +335,8 @@ pads' own current is left out.
 
    * - Static drop
      - Limit
-     - VDD, run full-11
-     - VSS, run full-11
+     - VDD, run full-12
+     - VSS, run full-12
    * - power virus, sign-off (83.7 mW)
      - 1.6%
      - 0.512% (6.14 mV)
@@ -350,29 +350,31 @@ pads' own current is left out.
      - 0.486%
      - 0.469%
 
-In run full-5 (release 1.0, 119.8 mW) the worst VDD point lay in one row of rails along the
-south edge of the delay line, the decoders' own cells saw at most 0.640% and the clock
-trunk's buffers 0.616% at 1.25 times (``make ir_hotspots``).
+In run full-12, at 1.25 times the power virus, the worst VDD point is an upper clock buffer
+in the channel between the target file's memories (7.68 mV, 0.640%), and the worst VSS
+point lies below the lower of them (6.66 mV, 0.555%). The decoders' own cells see at most
+0.518% on VDD and 0.363% on VSS, and the stages of the clock trunk and tap at most 0.416%
+(``make ir_hotspots``).
 
 .. figure:: ir_power_virus_VDD.png
    :width: 48%
 
-   Static drop on VDD at 1.25 times the power-virus power, run full-9
+   Static drop on VDD at 1.25 times the power-virus power, run full-12
 
 .. figure:: ir_power_virus_VSS.png
    :width: 48%
 
-   Static drop on VSS at 1.25 times the power-virus power, run full-9
+   Static drop on VSS at 1.25 times the power-virus power, run full-12
 
 .. figure:: ir_workload_VDD.png
    :width: 48%
 
-   Static drop on VDD at 1.25 times the sustained workload's power, run full-9 (estimate)
+   Static drop on VDD at 1.25 times the sustained workload's power, run full-12 (estimate)
 
 .. figure:: ir_workload_VSS.png
    :width: 48%
 
-   Static drop on VSS at 1.25 times the sustained workload's power, run full-9 (estimate)
+   Static drop on VSS at 1.25 times the sustained workload's power, run full-12 (estimate)
 
 Pin timing
 ----------

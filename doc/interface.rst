@@ -547,9 +547,9 @@ bist. The valid window at the pins is:
 
    * - Corner
      - Valid before the rising edge, required
-     - Valid before the rising edge, run full-11
+     - Valid before the rising edge, run full-12
      - Held after the rising edge, required
-     - Held after the rising edge, run full-11
+     - Held after the rising edge, run full-12
    * - slow (1.08 V, 125 C)
      - 5.0 ns
      - 7.01 ns

@@ -266,8 +266,19 @@ without the SRAMs. A dash means the stage was not reached.
      - -
    * - full-11
      - 70b50e3
-     - release 1.2: whole ``make signoff``, ``make handoff``, ``make pinout`` and ``make
-       pin_timing`` from a clean clone; SIGNOFF PASS, own checks pass (skew 0.467 ns, 83.7 mW)
+     - whole ``make signoff``, ``make handoff``, ``make pinout`` and ``make pin_timing``
+       from a clean clone; SIGNOFF PASS, own checks pass (skew 0.467 ns, 83.7 mW)
+     - +0.418
+     - 0
+     - +0.075
+     - 0
+     - 0 (router); 0 deck markers
+     - 1.116
+   * - full-12
+     - c8dd725
+     - release 1.2: whole ``make signoff`` with the gating bench in sign-off, ``make
+       handoff``, ``make pinout`` and ``make pin_timing`` from a clean clone; SIGNOFF PASS,
+       own checks pass, every figure equal to full-11's
      - +0.418
      - 0
      - +0.075
@@ -302,4 +313,5 @@ Records:
 - ``full-10.rst``: the first whole run of the gated design, and the transmitter registers'
   output setup
 - ``rebuild-1.1.rst``: release 1.1 rebuilt for the before side of release 1.2
-- ``full-11.rst``: release 1.2, the whole sign-off run of the gated design
+- ``full-11.rst``: the first whole sign-off run of the gated design to pass, at 70b50e3
+- ``full-12.rst``: release 1.2, the same design with the gating bench in sign-off

@@ -19,21 +19,26 @@ packets and reports in [doc/interface.rst](doc/interface.rst), and the review of
 
 ## Release 1.2
 
-Release 1.2 is commit 70b50e3. It recovers clock power: the registers with a load enable
+Release 1.2 is commit c8dd725. It recovers clock power: the registers with a load enable
 are clocked through gates, and the tree is built through the gates with leaf buffers sized
-to their loads. Run full-11 ([runs/full-11.rst](runs/full-11.rst)) built it with `make
+to their loads. Run full-12 ([runs/full-12.rst](runs/full-12.rst)) built it with `make
 signoff` from a clean clone beside the working checkout, into an empty build folder on 8
 threads, through the whole sign-off command with `--record` and the project's own checks,
 followed by `make handoff`, `make pinout` and `make pin_timing`. Verdict: SIGNOFF PASS
 (29 checks passed, the rest not applicable), and every own check of `make signoff`
-passed. To build release 1.2, check out 70b50e3 and run `make signoff`.
+passed. To build release 1.2, check out c8dd725 and run `make signoff`. The figures, the
+layout picture, the drop maps, the pin timing and the pinout in this repository are run
+full-12's.
 
+Run full-11 ([runs/full-11.rst](runs/full-11.rst)) built the same design from 70b50e3, before
+the gating bench joined sign-off, with SIGNOFF PASS and every figure equal to full-12's; its
+build folder was lost with a machine replacement before its picture and maps were taken.
 Run full-10 ([runs/full-10.rst](runs/full-10.rst)) built 09b5ce2, the same design without
 the ECO's sizing of the transmitter registers, and ended SIGNOFF FAIL on one item: the output
 setup of `tx_data[3]` at the slow corner, -0.025 ns, through 222 fF of routed wire on a
 drive-1 register. The flow's view leaves the forwarded-clock outputs out of repair, so the
 ECO's first round now gives the four transmitter data registers `sg13g2_sdfrbpq_2`
-(+0.70 ns in run full-11).
+(+0.70 ns in runs full-11 and full-12).
 
 Changes since release 1.1:
 
@@ -65,7 +70,7 @@ Release 1.2 against release 1.1 (sign-off's figures; release 1.1's are run full-
 tree and units are from its rebuild, [runs/rebuild-1.1.rst](runs/rebuild-1.1.rst), whose power
 equals full-9's):
 
-| Figure | Target | Release 1.1 | Release 1.2 (run full-11) |
+| Figure | Target | Release 1.1 | Release 1.2 (run full-12) |
 |---|---|---|---|
 | power at the power virus | at most 102 mW | 119.342 mW | 83.734 mW |
 | sequential plus clock network | at most 38 mW | 31.23 + 24.34 = 55.57 mW | 5.14 + 15.46 = 20.60 mW |
@@ -104,7 +109,7 @@ configured accesses, 52.6 mW, are outside it):
 | other units and top-level cells | 0.52 | 0.50 |
 | sum of the instance table | 67.58 | 31.97 |
 
-The tree by level is in [runs/full-11.rst](runs/full-11.rst) and, for release 1.1, in
+The tree by level is in [runs/full-12.rst](runs/full-12.rst) and, for release 1.1, in
 [runs/rebuild-1.1.rst](runs/rebuild-1.1.rst). Release 1.1 hung 8,444 clock pins at levels 8
 to 11 behind up to five balance buffers in series (1,359 in all). Release 1.2 hangs 7,149 of
 them at level 11 with none and 1,285 with one, and has 771 balance buffers left; the 2,393
@@ -130,9 +135,9 @@ time, so sign-off's lock check on that checkout fails against today's lock, and 
 check fails on the row that its own `signoff/pending` lists. Release 1.0 was not rebuilt for
 this release.
 
-Figures of run full-11 (commit 70b50e3):
+Figures of run full-12 (commit c8dd725):
 
-| Target | Specification | Measured (run full-11) |
+| Target | Specification | Measured (run full-12) |
 |---|---|---|
 | core clock, slow corner, 5% OCV, 300 ps | setup slack 0 or better; +0.2 ns for release 1.2 | met, 63 of 63 slack items (sign-off); +0.418 ns |
 | hold, every corner and mode | 0 or better; +0.05 ns for release 1.2 | met (sign-off); +0.075 ns |
@@ -152,7 +157,7 @@ Figures of run full-11 (commit 70b50e3):
 
 ## Closed and open
 
-Closed on run full-11 (release 1.2, 70b50e3), by sign-off with SIGNOFF PASS: lock, design,
+Closed on run full-12 (release 1.2, c8dd725), by sign-off with SIGNOFF PASS: lock, design,
 size, structure, bench (nine runs), placement, antenna, coverage, crossings, equivalence,
 grid, parasitics, electrical, every slack check in every mode and corner, corners,
 exceptions, clocks, constrained, sdc, power, routing, the comparison of the final netlist
@@ -173,13 +178,13 @@ Known weaknesses:
   and fetch_sequencer of the predictor. Each is loaded on the first clock after reset, and a
   stray 1 there meets no request: the sequencer's read request and its address state are
   reset and idle in that cycle, so its seq_read_ready is not looked at (this is reasoning on
-  the RTL, not a proof). Sign-off's mutants check scores its draw on the locked bench: at
-  70b50e3 (run full-11) that left a fourth survivor, `hin_data[8]` stuck at 0 at the
-  scan-enable cell, which the gating bench catches; from c8dd725 the gating bench runs in
-  sign-off as an extra bench. The decoder's held-off record write (record_write), a survivor
-  of release 1.1, lands one word past the last record of a reply and is never read (a bench
-  run with a monitor on every reply-buffer port saw 128 extra writes and none of them read);
-  it is not among the gated design's survivors.
+  the RTL, not a proof). In run full-12 the locked bench and the gating bench together
+  caught 28 of 30 mutants of all and 19 of 20 of control, with one proved equivalent; the
+  locked bench alone, the figure that binds at a release, scores 86.7% and 90.0%, since the
+  two mutants that the gating bench catches (`hin_data[8]` stuck at 0 at the scan-enable
+  cell, `address_arrival` inverted in the uplink address gate's enable) pass it. The
+  decoder's held-off record write, a survivor of release 1.1, is not among the gated
+  design's survivors.
 - A second reply is found during an earlier one only when the earlier one's video lies below
   THRESHOLD, so the bench raises THRESHOLD in steps to keep every decoder busy.
 - The workload's IR maps rest on register activity from the RTL bench, propagated by the
@@ -198,15 +203,15 @@ Known weaknesses:
   read 0.711 ns of skew without it, run full-9 0.440 ns with it).
 - Sign-off's comparison of the final netlist with the RTL runs with `test_mode` at 0. It
   proves every point from its first reading, but its time follows the machine's load: 1,038
-  s into run full-7, 2,187 s into run full-8, 1,288 s into run full-9 and 995 s into run
-  full-11. Patience is 6 on
-  main, and 4 in release 1.1.
+  s into run full-7, 2,187 s into run full-8, 1,288 s into run full-9, 995 s into run
+  full-11 and 1,086 s into run full-12. Patience is 6 on main, and 4 in release 1.1.
 - The lock check of a whole run from a clone outside this workspace finds no locked copy
-  beside it and reads N/A, as in run full-8. Run full-9's clone lay beside the working
-  checkout, and its lock check passed.
+  beside it and reads N/A, as in run full-8. The clones of runs full-9, full-11 and full-12
+  lay beside the working checkout, and their lock checks passed.
 - Detailed routing is not repeatable to the last wire on this machine at a fixed thread
   count: full-8 read -0.191 ns before its ECO where full-6 read -0.087 ns from the same
-  inputs, and the ECO's rounds absorbed the difference.
+  inputs, and the ECO's rounds absorbed the difference. Runs full-11 and full-12, on two
+  machines, ended equal in every figure that sign-off recorded.
 - The pin timing document takes, for each input, only the endpoints whose worst path starts
   at the pin, so a path from a pin that is not the worst into its register is not shown.
 
@@ -251,7 +256,7 @@ ends with a count of passed and failed steps; any failed step fails it.
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 | `python3 model/screen_bound.py` | the in-beam bound for the screen goal |
 
-The layout picture is run full-9's. The drop maps of run full-9 are in [doc/](doc/): `ir_power_virus_VDD.png`,
+The layout picture is run full-12's. The drop maps of run full-12 are in [doc/](doc/): `ir_power_virus_VDD.png`,
 `ir_power_virus_VSS.png` (sign-off's pin voltages at 1.25 times power-virus power) and
 `ir_workload_VDD.png`, `ir_workload_VSS.png` (own analysis of the workload, an estimate),
 each with its scale in mV, its power and the worst point marked.
