@@ -136,6 +136,51 @@ Own checks
 
 Finished utilization is 56.8% (1,115,680 um2 of cells beside the macros).
 
+Clock tree by level
+-------------------
+
+``make clock_levels`` on the final database, slow corner, extracted parasitics; a level is
+the count of buffers and gates from the clk pad, balance buffers not counted (arrivals and
+slews in ns, loads in pins)::
+
+    level  kind     cell                count     loads arrival min arrival avg arrival max   slew max
+    1      trunk    sg13g2_buf_16           1         1       0.576       0.576       0.576      0.057
+    2      trunk    sg13g2_buf_16           1         3       0.768       0.768       0.768      0.070
+    3      trunk    sg13g2_buf_16           1         1       0.974       0.974       0.974      0.037
+    4      buffer   sg13g2_buf_8            1         2       1.156       1.156       1.156      0.137
+    5      buffer   sg13g2_buf_16           2         4       1.369       1.370       1.370      0.109
+    6      buffer   sg13g2_buf_8            4        16       1.659       1.687       1.734      0.151
+    7      buffer   sg13g2_buf_8           13        52       1.902       1.926       1.976      0.150
+    7      buffer   sg13g2_buf_16           3        12       1.881       1.899       1.929      0.103
+    8      buffer   sg13g2_buf_8           59       311       2.095       2.158       2.270      0.144
+    8      buffer   sg13g2_buf_16           5        25       2.088       2.161       2.240      0.115
+    9      balance  sg13g2_buf_1          771       771       2.337       2.425       2.627      0.151
+    9      buffer   sg13g2_buf_8          335      2393       2.225       2.340       2.586      0.085
+    9      buffer   sg13g2_buf_16           1         5       2.478       2.478       2.478      0.081
+    10     buffer   sg13g2_buf_8            5        18       2.617       2.643       2.661      0.068
+    10     gate     sg13g2_slgcp_1       2393      2393       2.383       2.540       2.809      0.142
+    11     buffer   sg13g2_buf_1         1370      2528       2.529       2.692       2.993      0.190
+    11     buffer   sg13g2_buf_2          967      5463       2.578       2.710       2.982      0.171
+    11     buffer   sg13g2_buf_4           57       448       2.595       2.716       2.858      0.111
+
+    totals by kind and cell
+      balance  sg13g2_buf_1          771
+      buffer   sg13g2_buf_1         1370
+      buffer   sg13g2_buf_16          11
+      buffer   sg13g2_buf_2          967
+      buffer   sg13g2_buf_4           57
+      buffer   sg13g2_buf_8          417
+      gate     sg13g2_slgcp_1       2393
+      trunk    sg13g2_buf_16           3
+      all clock cells               5989
+
+    sinks by level and balance buffers in their path
+      level  2,  0 balance buffers:      2 sinks
+      level 10,  0 balance buffers:     17 sinks
+      level 11,  0 balance buffers:   7149 sinks
+      level 11,  1 balance buffers:   1285 sinks
+      level 11,  2 balance buffers:      5 sinks
+
 Hand-off
 --------
 
