@@ -130,9 +130,10 @@ clock_report_bad: $(BUILD)/final.odb
 	    grep FAIL $(BUILD)/reports/clock_report_bad.txt; echo "limit below the measured value refused as it must be"; \
 	fi
 
-# worst hold at the fast corner into the registers below each clock gate of clk, in every mode, against release 1.2's hold target
+# worst hold at the fast corner into the registers below each clock gate of clk and of hin_clk, in every mode, against release 1.2's hold target
 gate_hold: $(BUILD)/final.odb
 	$(OPENROAD) scripts/gate_hold.tcl
+	GATE_HOLD_CLOCK=hin_clk GATE_HOLD_REPORT=$(BUILD)/reports/gate_hold_hin_clk.txt $(OPENROAD) scripts/gate_hold.tcl
 
 # a limit of a whole core clock period, above any hold slack that a gate's registers can show, must fail the script
 gate_hold_bad: $(BUILD)/final.odb

@@ -125,7 +125,8 @@ Own checks
   their path, 1,285 with one, 5 with two, 17 at level 10 and 2 at level 2
 - gate hold: 179 gates of clk and the registers under no gate, worst gated hold 0.075 ns in
   func, shift and bist at the fast corner (the packer's window load 3); the limit of 10 ns
-  was refused with 1,077 misses
+  was refused with 1,077 misses; the 35 gates of hin_clk, reported afterwards by the same
+  script on the same database, worst 0.113 ns (``gate-hold.rst``)
 - floorplan check; scan shift through 8 chains (0 of 1,470 bits wrong in flush and unload;
   the cut chain refused); four-state check
 - IR: sign-off's pin voltages at 1.25 times 83.7 mW, 7.68 mV (0.640%) on VDD at an upper

@@ -315,3 +315,5 @@ Records:
 - ``rebuild-1.1.rst``: release 1.1 rebuilt for the before side of release 1.2
 - ``full-11.rst``: the first whole sign-off run of the gated design to pass, at 70b50e3
 - ``full-12.rst``: release 1.2, the same design with the gating bench in sign-off
+- ``gate-hold.rst``: the hold below each clock gate of clk and hin_clk on run full-12's
+  final database

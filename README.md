@@ -61,7 +61,9 @@ Changes since release 1.1:
   setup margin of its repair is 0.25 ns, for release 1.2's +0.2 ns.
 - Own checks. `make signoff` also runs `make clock_levels` (the tree by level) and `make
   gate_hold` (the worst fast-corner hold below each gate of clk in func, shift and bist,
-  against 0.05 ns, with a bad limit that must fail). The gating bench (`make gating_bench`,
+  against 0.05 ns, with a bad limit that must fail; the 35 gates of hin_clk were reported
+  on run full-12's database afterwards, [runs/gate-hold.rst](runs/gate-hold.rst), and the
+  target covers both clocks after c8dd725). The gating bench (`make gating_bench`,
   in CI and in sign-off as an extra bench) checks that the scan enable opens every gate and
   that the uplink carries the address that arrived with its target; it catches the two
   mutants that run full-10 left there.
@@ -77,7 +79,7 @@ equals full-9's):
 | combinational, pads, memories | | 1.42, 9.71, 52.64 mW | 0.78, 9.71, 52.64 mW |
 | setup, slow corner, func and bist | at least +0.2 ns | +0.188 ns | +0.418 ns |
 | hold, every mode and corner | at least +0.05 ns | +0.099 ns | +0.075 ns |
-| hold below the clock gates (own script) | at least +0.05 ns | - | +0.075 ns |
+| hold below the clock gates (own script) | at least +0.05 ns | - | +0.075 ns (clk), +0.113 ns (hin_clk) |
 | skew of clk (own script) | no worse than 0.578 ns | 0.440 ns | 0.467 ns |
 | insertion delay of clk (own script) | no worse than 3.190 ns | 2.978 ns | 2.996 ns |
 | static IR at 1.25 times the power virus | at most 1.151% per rail | 0.878% VDD, 0.601% VSS | 0.640% VDD, 0.555% VSS |
@@ -243,7 +245,7 @@ ends with a count of passed and failed steps; any failed step fails it.
 | `make pin_timing RUN=... COMMIT=...` | regenerates [doc/pin_timing.rst](doc/pin_timing.rst), the worst slack of every pin group at each corner and the host output window, from sign-off's timing reports of a whole run; a report that does not parse must fail |
 | `make check_floorplan` | floorplan and scan targets on the placed design; the bad case must be refused |
 | `make clock_report` | insertion delay and skew of clk from its pad, on parasitics extracted and scaled as sign-off's |
-| `make gate_hold` | the worst fast-corner hold into the registers below each clock gate of clk, in func, shift and bist, against 0.05 ns; `make gate_hold_bad` must fail |
+| `make gate_hold` | the worst fast-corner hold into the registers below each clock gate of clk and of hin_clk, in func, shift and bist, against 0.05 ns; `make gate_hold_bad` must fail |
 | `make lockstep` | the packer beside its version before the stage-6 change, on random seeds and with planted faults that must show at the ports |
 | `make gating_bench` | the gating bench on the RTL (scan enable opens every gate, the uplink carries the address that arrived with its target), and each mutant in `tests/cases/gating_mutants` must fail it |
 | `make clock_levels` | the clk tree's cells by level and kind, with their loads, arrivals and slews, and the balance buffers in each sink's path |
