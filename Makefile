@@ -161,6 +161,11 @@ xcheck:
 gating_bench:
 	scripts/gating_bench.sh
 
+# BIST_STATUS polled to the end of a run with the pass bit's synchronizer resolving late, and the TAP capturing each synchronizer directly must fail
+.PHONY: bist_status
+bist_status:
+	scripts/bist_status.sh
+
 # the packer in lockstep with its version before the stage-6 change, each planted fault must show at the ports
 lockstep:
 	scripts/lockstep.sh

@@ -169,10 +169,12 @@ Second review
        of P6 sets ``tx_data`` idle but stops ``tx_clk``, so the transmitter never samples the
        idle value and the carrier stays on for as long as the reset lasts.
      - serious
-     - The divider has its own reset, asserted 16 core cycles after the chip reset or the
-       BIST hold begins, while ``tx_data`` goes idle at once. At least three rising edges of
-       ``tx_clk`` carry the idle value before the clock stops.
-     - bench runs ``resets`` and ``bist`` (a receiver clocked by ``tx_clk`` samples idle)
+     - The divider has its own stop, 16 core cycles after the chip reset or the BIST hold
+       begins, and its own reset one cycle later, while ``tx_data`` goes idle at once. At
+       least three rising edges of ``tx_clk`` carry the idle value, and the stop lets the
+       last high phase run its two cycles before the clock stops.
+     - bench runs ``resets`` and ``bist`` (a receiver clocked by ``tx_clk`` samples idle),
+       extra bench ``rocs_tx_clock_tb`` (pulse widths at every phase of the reset)
    * - S4
      - The power workload cannot access every macro each cycle from the ports: a decoder
        writes one record a microsecond, and the report path reads at most half a word a
@@ -301,10 +303,12 @@ by cycle through the new RTL and found no failing case.
 The lockstep testbench (``tests/lockstep_tb.sv``, run by ``scripts/lockstep.sh``) drives the
 packer and its version before the change (``tests/rocs_packer_previous.sv``) with identical
 constrained-random candidates from a model of the predictor that keeps to the credit, the
-reserved cycle and the range drop, and compares every output port in every cycle. Seeds take
-turns among four window patterns (random, range order, a coarse grid of ranges, short reply
-delays), restarts in mid-dwell and register writes, and registers without reset start from
-random values. A seed fails on the first difference, and also when it completes no dwell or
+reserved cycle and the range drop, and compares every output port in every cycle. The
+previous version takes window starts as two's complement as the packer does, so the two
+differ only in the stage-6 pipelining. Seeds take turns among four window patterns (random,
+range order, a coarse grid of ranges, reply delays at or below the margin, which start windows
+before their slots), restarts in mid-dwell and register writes, and registers without reset
+start from random values. A seed fails on the first difference, and also when it completes no dwell or
 commits nothing. The script then applies each planted fault in ``tests/cases/lockstep`` to a
 copy of the packer and fails unless the lockstep shows it at the ports. CI runs 16 seeds of
 200,000 cycles and a four-state mode of 8 seeds in Icarus (``make lockstep``). The long mode

@@ -75,7 +75,8 @@ Input. The host drives ``hin_valid`` and ``hin_data`` from the rising edge of ``
 They must settle at the pins within 4.5 ns of that edge and must not change before it (0 ns
 hold). A packet is a run of cycles with ``hin_valid`` high, and at least one idle cycle must
 separate two packets. A packet is taken whole or dropped whole and counted, so the link needs
-no flow control. After a reset the input side arms only once it has seen ``hin_valid`` low.
+no flow control. After a reset the input side arms only once it has seen ``hin_valid`` low
+and the core domain is ready.
 During a screen the host must keep target updates to one per 32 core cycles on average,
 because the target file serves one host write in every 32 cycles of a screen. The input FIFO
 absorbs a burst of three TARGET packets.
@@ -141,17 +142,18 @@ test access port and the BIST engine alone. Both are active low and may change a
 against the clocks.
 
 Both resets must be low at power-up. ``rst_n`` must stay low until ``clk`` has run for at
-least 16 cycles, because the reset of the ``tx_clk`` divider follows ``rst_n`` 16 core cycles
-late and a shorter pulse does not reach it. The testbench holds it for 20 cycles. ``trst_n``
+least 16 cycles, because the ``tx_clk`` divider is reset 17 core cycles after ``rst_n`` falls
+and a shorter pulse does not reach it. The testbench holds it for 20 cycles. ``trst_n``
 is the only reset of the BIST engine, whose hold on the functional domains would otherwise
 start in an unknown state. A board that never uses the test access port can tie ``trst_n``
 low.
 
 After ``rst_n`` rises, each domain leaves reset on the second rising edge of its own clock.
 The first rising edge of ``tx_clk`` comes on the third rising edge of ``clk``, and sample 0 is
-the ADC pair present at the third rising edge of ``adc_clk``. The host input takes the first
-packet that starts after it has seen ``hin_valid`` low, and a packet in progress at release
-is ignored and not counted.
+the ADC pair present at the third rising edge of ``adc_clk``. A host packet in progress at
+release, or one that starts in the first three cycles after release, may be ignored. It is
+then ignored whole and not counted. The first packet that starts later, after an idle cycle,
+is accepted (``clk`` running).
 
 .. list-table::
    :header-rows: 1
@@ -161,11 +163,13 @@ is ignored and not counted.
      - Effect
    * - ``rst_n``
      - ``hout_valid``, ``hout_data`` and ``tx_data`` go to 0 and ``hout_clk`` keeps running.
-       Registers, counters, plans and decoders return to their reset values, and memory
-       contents are no longer used. ``tx_clk`` keeps toggling for 16 core cycles, so the
+       Registers, counters, plans and decoders return to their reset values. The target file
+       keeps its records and is screened as they stand. The other memories' contents are no
+       longer used. ``tx_clk`` keeps toggling for 16 core cycles, so the
        transmitter samples an idle ``tx_data`` at least three times before the clock stops
-       low. No ADC sample is taken, and host words are neither accepted nor counted. The
-       test access port and a BIST run are not affected.
+       low. Its last high phase lasts the full two cycles. No ADC sample is taken, and host
+       words are neither accepted nor counted. The test access port and a BIST run are not
+       affected.
    * - ``trst_n``
      - The TAP goes to Test-Logic-Reset with IDCODE selected and the BIST status clears. A
        BIST run in progress is abandoned, and the functional domains are released at once

@@ -100,9 +100,12 @@ access port and the BIST engine alone.
      - ``hout_valid`` and ``hout_data`` are 0 while ``hout_clk`` keeps running (see Host
        output timing), and ``tx_data`` is 0. Configuration registers, counters, the
        target-file port, the plans, the deferred list and every decoder return to their reset
-       state. Memory contents are kept but no longer trusted by the logic. ``tx_clk`` keeps
+       state. The target file keeps its records and is screened as they stand. The other
+       memories' contents are no longer used. ``tx_clk`` keeps
        toggling for 16 core cycles after the reset begins, so the transmitter samples an idle
-       ``tx_data`` at least three times before the clock stops low. When the domain leaves
+       ``tx_data`` at least three times before the clock stops low. Every high phase lasts
+       two core cycles. The last one starts no later than the 15th rising edge of ``clk`` in
+       the reset, and ``tx_clk`` is low from the 17th. When the domain leaves
        reset, ``tx_clk`` starts again with it, and its first rising edge is on the third
        rising edge of ``clk`` after ``rst_n`` rises.
    * - ADC (``adc_clk``)
@@ -111,11 +114,14 @@ access port and the BIST engine alone.
        of ``adc_clk`` after ``rst_n`` rises.
    * - host input (``hin_clk``)
      - Words on ``hin_data`` are neither accepted nor counted. After the domain leaves reset,
-       the input side arms only once it has seen ``hin_valid`` low, so a packet in progress at
-       release, or one that starts in the first cycle after release, is ignored and not
-       counted. The next packet is accepted normally.
+       the input side arms only once it has seen ``hin_valid`` low and the core domain is
+       ready. A packet in progress at release, or one that starts in the first three cycles
+       after release, may be ignored. It is then ignored whole and not counted. The first
+       packet that starts later, after an idle cycle, is accepted (``clk`` running).
    * - test (``tck``)
-     - The TAP goes to Test-Logic-Reset with IDCODE selected. A BIST run in progress is
+     - The TAP goes to Test-Logic-Reset with IDCODE selected. It leaves reset on the second
+       rising edge of ``tck`` after ``trst_n`` rises and follows ``tms`` from the third. A
+       BIST run in progress is
        abandoned and the functional domains are released at once, with memory contents
        undefined. In test mode a BIST run holds no functional domain in reset, because every
        reset synchronizer passes ``rst_n`` straight through, and the domains keep their state
@@ -154,6 +160,8 @@ bits 15 to 12 give the type.
      - READ
      - 1
      - header bits 7:0 register address. A register report follows.
+
+Header bits that the table does not name are ignored.
 
 Admission and drops:
 
@@ -220,6 +228,9 @@ Target record
      - host data
      - stored, not used by the chip
 
+After power-up, as after a BIST run, the records are undefined, so every record must be
+written before the first BEAM.
+
 Registers
 ---------
 
@@ -227,7 +238,7 @@ Registers are 32 bits wide. Unused bits read 0. Writes to read-only or unmapped 
 are ignored, and unmapped addresses read 0. Counters are 16 bits, saturate at 65535 and are
 cleared only by reset. A register report carries the value at the moment its assembly
 starts. DROPS_DEFERRED, DROPS_PLAN and SCREEN_CYCLES are updated when a dwell's plan is
-complete.
+complete. PERIOD, TX_LIMIT, REPLY_DELAY and MARGIN must not be written while a screen runs.
 
 .. list-table::
    :header-rows: 1
@@ -391,15 +402,22 @@ the start of the screen to the last commit of the dwell, counted as follows:
    * - read to decision
      - 7, and ``screen_cycles`` counts the decision cycle plus one
    * - candidate waiting in the packer's input queue
-     - no read in that cycle
+     - no read in any cycle that begins with a candidate in the queue, so from the cycle after
+       the candidate arrives to the cycle in which it is taken
    * - transmit hit
      - 1 more before the next decision
    * - period close
-     - 2 more (3 when a transmit hit closes it)
+     - 2 more (3 when a transmit hit closes it). A close that the end of the screen causes
+       comes 1 cycle after the last decision, or 2 when that decision deferred the only
+       candidate in the deferred list, and not before the cycle in which target 1023 is or
+       would be decided. A transmit hit in that last decision adds no cycle.
    * - replay
      - 1 per deferred candidate, before new candidates
    * - plan writes
-     - 2 words per commit, so back-to-back commits stall the decision by 2 cycles
+     - 2 words per commit, written one a cycle. The decision waits while the two-entry write
+       queue is full, or holds one entry while the commit of the cycle before enters it.
+       Commits in consecutive cycles therefore stall the next decision by 2 cycles, and a
+       commit 2 cycles after another by 1 cycle.
 
 A screen with one candidate ends at 1,064 cycles, so the goal of 1,100 cycles leaves about
 36 cycles for replays, closes and write stalls. With the register defaults (PERIOD 20000,
@@ -414,13 +432,26 @@ Plans, periods and uplinks
 --------------------------
 
 Two plan memories form a ping-pong pair: the packer fills one while the sequencer executes
-the other. A completed plan starts at the next period boundary, where period boundaries are
-the samples whose count since reset is a multiple of PERIOD. Its periods follow each other
-back to back. When all have elapsed the sequencer takes the next completed plan at the next
-boundary. While CONTROL.sequencer_enable is clear, a completed plan waits, and it starts at
-the first period boundary after the bit is set.
+the other. A completed plan starts at the next period boundary. A period boundary comes when
+the samples counted since the last boundary (the first since reset) reach PERIOD as it
+stands, so a write of PERIOD applies to the period under way, and a value below the count
+already reached gives a boundary at once. The periods of a plan follow each other back to
+back. When all have elapsed, the next completed plan starts at the boundary after the one
+that ends the last period, so one empty period separates two plans. While
+CONTROL.sequencer_enable is clear, a completed plan waits, and it starts at the first period
+boundary after the bit is set. While a completed plan waits, no plan memory is free to fill.
+Clearing the bit lets the running plan finish, and no further plan starts until it is set
+again.
 
 Each interrogation starts at the first ``tx_clk`` period that begins after its slot time.
+The sample of the slot time reaches the sequencer through the delay line and its
+synchronizer, so ``tx_data`` starts the interrogation 130 to 180 ns after that sample is
+captured at the ADC pins, in the third or fourth ``tx_clk`` period after it. A reply
+therefore arrives about three samples later than REPLY_DELAY counted from that sample would
+place it. The default REPLY_DELAY of 2655 is the 95 samples to the sync phase reversal plus
+the 128 us reply delay and does not include this latency, which is taken from MARGIN. With
+the defaults a reply ends about 17 samples before the end of its window instead of 20.
+
 ``tx_data`` over its 395 ``tx_clk`` periods t = 0 to 394:
 
 .. list-table::
@@ -446,10 +477,15 @@ Each interrogation starts at the first ``tx_clk`` period that begins after its s
 
 The 56-bit message is sent bit 0 first: UF (4 or 5), PC, RR (16 for a long reply, else 0),
 DI, SD and AP. AP is the CRC-24 of bits 0 to 31 (generator 0x1FFF409, register cleared
-first) exclusive-or the target address. The address of each interrogation is read from the
-target file between the start of the interrogation before it in the same period (or the
-start of the period) and its own slot. A host write to that target that lands before the
-read is used by the interrogation, and a later one by the next interrogation of the target.
+first) exclusive-or the uplink address sequence of the target, which is the upper 24 bits of
+the 48-bit product of the generator and the target address, with the address's most
+significant bit as the coefficient of x^23 (ICAO Annex 10, Volume IV, 3.1.2.3.3.2). Replies
+carry the plain address instead. For address 0x123456 the sequence is 0x1C2732. The address
+of each interrogation is read from the target file between the start of the interrogation
+before it in the same period (or the start of the period) and its own slot. A host write to
+that target that lands before the read is used by the interrogation, and a later one by the
+next interrogation of the target. UF and RR come from the plan, as the screen read the
+record.
 
 Replies
 -------
@@ -459,14 +495,16 @@ THRESHOLD after one below it, each of the four pulse windows (samples k to k+9, 
 k+29, k+70 to k+79, k+90 to k+99) has at least 8 of its 10 samples at or above THRESHOLD,
 and the quiet samples between them have at most 6 such samples together. The free decoder
 with the lowest index takes it. If none is free, DROPS_PREAMBLE counts. The arrival time is
-the sample count of sample k.
+the sample count of sample k. While CONTROL.decoder_enable is clear, no preamble is found or
+counted. Clearing it lets a reply under way finish and be reported.
 
 Bit i uses samples k+160+20i to k+179+20i. With A and B the sums of the sum-channel samples
 in the first and second half, the bit is 1 when A > B, and its confidence flag is set when
-``|A - B|`` is at least half the sum of the last preamble pulse. The reply is 112 bits long when
+``|A - B|`` is at least half the sum of the last preamble pulse, with the half not rounded
+(``2|A - B|`` at least the sum). The reply is 112 bits long when
 bit 0 is 1, else 56. Each bit's angle is the amplitude-weighted mean of the ratio over its
-pulse half (the first half for a 1), truncated toward zero and saturated to 10 bits. The
-reply angle weights every pulse half the same way. The address is the CRC-24 of the bits
+pulse half (the first half for a 1), truncated toward zero and saturated to 10 bits. A pulse
+half whose samples are all 0 has the angle 0. The reply angle weights every pulse half the same way. The address is the CRC-24 of the bits
 before the last 24, exclusive-or those 24 bits. A decoder is free again on sample
 k + 160 + 20N + 8, nine samples after its last data sample, if its other buffer half is not
 waiting for assembly.
@@ -475,7 +513,9 @@ A reply matches an interrogation when its arrival time lies in that interrogatio
 window, in the period that is open on the sample where the preamble is found (99 samples
 after the arrival), and its address equals the address that the target file holds for the
 interrogated target when the report is assembled. Of two interrogations whose windows
-contain the arrival, the one placed first matches.
+contain the arrival, the one placed first matches. A window that starts before its slot
+(MARGIN above pr + REPLY_DELAY) can start before its period, and then also takes a reply that
+arrives before the period opens and is found after it.
 
 Reports
 -------
@@ -518,8 +558,9 @@ counted in DROPS_REPORT.
    * - dwell
      - 0 to 3
      - word 0 bits 31:28 = 3, 15:0 ``screen_cycles``; word 1 commits (31:16) and in-beam
-       candidates (15:0); word 2 range drops (31:16) and deferred drops (15:0) of the dwell;
-       word 3 plan drops (31:16) and periods used (4:0)
+       candidates that reached the packer (15:0), range drops not included; word 2 range
+       drops (31:16) and deferred drops (15:0) of the dwell; word 3 plan drops (31:16) and
+       periods used (4:0), 1 for a dwell without a commit, whose plan runs one empty period
 
 Order. Reports enter the queue in the order in which their assembly completes. Reply
 reports follow the order in which decoders finished (lowest decoder first when two finish on
@@ -635,7 +676,8 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001
      - 1 bit
 
 A start clears done and pass. At the end of a run done is set, and pass is set only when the
-run was not aborted and no memory failed. ``trst_n`` clears the whole status.
+run was not aborted and no memory failed. A capture that shows done also shows the pass and
+fail flags of that run. ``trst_n`` clears the whole status.
 
 Memory BIST runs March C- on all nine memories at once through their BIST ports at 100 MHz.
 While it runs the functional domains are held in reset: ``hout`` and ``tx_data`` are idle

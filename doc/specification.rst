@@ -103,6 +103,10 @@ all bit masks set. Read data is always registered before any logic.
 
 A plan entry takes two words, because its reply window must travel with it to the
 sequencer's window table. Sixteen periods of sixteen entries fill the 512 words exactly.
+A window starts before its slot when MARGIN exceeds the range plus REPLY_DELAY, and the
+window of a slot at the start of a period then starts up to 255 samples before the period.
+The start is therefore kept as a 17-bit two's complement number, with its low 16 bits in the
+second word and its sign in bit 12 of the first.
 
 Clocks, resets and modes
 ------------------------
@@ -155,9 +159,12 @@ five cycles a sample.
 
 The 20 MHz transmitter clock follows from the Mode S uplink, whose 0.25 us chips, 0.8 us
 pulses and 16.25 us P6 pulse are whole multiples of 50 ns. The divider is a register with a
-reset of its own, ``tx_rst_n``, which follows the chip reset 16 core cycles late, so the
-transmitter always samples an idle ``tx_data`` before ``tx_clk`` stops. ``tx_data`` changes
-only on the core clock edge where ``tx_clk`` falls.
+stop and a reset of its own. The stop follows the chip reset or the BIST hold 16 core cycles
+late and acts on a clock edge, so a high phase already begun still lasts two cycles. The
+asynchronous reset, ``tx_rst_n``, follows one cycle after the stop, when ``tx_clk`` is
+already low. The transmitter therefore always samples an idle ``tx_data`` before ``tx_clk``
+stops, and never sees a short pulse. ``tx_data`` changes only on the core clock edge where
+``tx_clk`` falls.
 
 ``hout_clk`` is the core clock after its input pad, passed through one kept buffer
 (``u_hout_clock_output``) and a 16 mA output pad on the second east site. The flow connects the
@@ -227,7 +234,12 @@ Crossings
      - 4-bit Gray count through synchronizers
    * - BIST start and abort (``tck``)
      - ``clk``
-     - toggle request and acknowledge through synchronizers; status is static while read
+     - toggle request and acknowledge through synchronizers
+   * - BIST status (``clk``)
+     - ``tck``
+     - each bit through a two-stage synchronizer, with done shown only when two successive
+       ``tck`` samples of the whole status agree, so that done never appears without the pass
+       and fail flags of its run
    * - ``rst_n``, ``trst_n``
      - every domain
      - reset synchronizers, asynchronous assertion and synchronous release
@@ -451,9 +463,9 @@ simulation a flop behind a closed gate would then keep its random start. Registe
 reset behind such a gate load their data input during reset, which no port can observe.
 
 Register files have one gate for each word: the packer's input queue (8 words of 46 bits),
-deferred list (32 of 41), windows (16 of 34) and plan write queue (2 of 68), the host input
+deferred list (32 of 41), windows (16 of 34) and plan write queue (2 of 69), the host input
 FIFO (32 of 17), the host output word buffer (2 of 32) and the sequencer's claim records (10
-of 17, a record and its found flag). The write-address decode is needed either way, and a
+of 18, a record and its found flag). The write-address decode is needed either way, and a
 write then clocks one word instead of the whole file. A claim record is also loaded when its
 search hits a window, and that condition is part of its gate's enable. A few registers that
 are loaded every cycle but read only behind a qualifier are clocked only when that qualifier

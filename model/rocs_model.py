@@ -86,6 +86,15 @@ def crc24(bits):
     return remainder
 
 
+def uplink_address(address):
+    # the uplink overlays the upper half of the address times the generator, not the address
+    product = 0
+    for shift in range(25):
+        if (CRC_GENERATOR >> shift) & 1:
+            product ^= address << shift
+    return product >> 24
+
+
 def int_to_bits(value, width):
     return [(value >> (width - 1 - position)) & 1 for position in range(width)]
 
@@ -174,8 +183,8 @@ def screen_target(index, record, dwell, registers):
     length = LONG_REPLY_SAMPLES if record.long else SHORT_REPLY_SAMPLES
     delay = registers[REGISTER_REPLY_DELAY]
     margin = registers[REGISTER_MARGIN]
-    start = (prediction.range + delay - margin) & 0x1FFFF
-    end = (prediction.range + delay + length + margin) & 0x1FFFF
+    start = prediction.range + delay - margin
+    end = prediction.range + delay + length + margin
     if end > registers[REGISTER_PERIOD]:
         return "range"
     return Candidate(index, record.long, record.uf5, start, end)
@@ -191,7 +200,8 @@ class PlanEntry:
     end: int
 
     def words(self):
-        first = (self.slot << 16) | (1 << 15) | (self.uf5 << 14) | (self.long << 13) | self.index
+        first = (self.slot << 16) | (1 << 15) | (self.uf5 << 14) | (self.long << 13) | (int(self.start < 0) << 12)
+        first |= self.index
         return [first, ((self.end & 0xFFFF) << 16) | (self.start & 0xFFFF)]
 
 
@@ -434,7 +444,7 @@ def uplink_message(entry, address, uplink):
     bits = []
     for value, width in fields:
         bits += int_to_bits(value, width)
-    parity = crc24(bits) ^ address
+    parity = crc24(bits) ^ uplink_address(address)
     return bits_to_int(bits + int_to_bits(parity, 24))
 
 
@@ -488,7 +498,7 @@ def decode_reply(sums, ratios, start):
         amplitude = sum(sums[sample] for sample in chosen)
         weighted = sum(sums[sample] * ratios[sample] for sample in chosen)
         bits.append(bit)
-        confidence.append(1 if abs(early - late) >= (reference >> 1) else 0)
+        confidence.append(1 if 2 * abs(early - late) >= reference else 0)
         amplitudes.append(amplitude)
         angles.append(saturate(divide_toward_zero(weighted, amplitude), -512, 511))
         total_weighted += weighted

@@ -31,6 +31,7 @@ module rocs_core #(
     logic tck_rst_n;
     logic test_rst_n;
     logic tx_rst_n;
+    logic tx_stop_n;
 
     // configuration
     logic        sequencer_enable;
@@ -253,13 +254,14 @@ module rocs_core #(
         .reset_n_out(test_rst_n)
     );
 
-    // The divider reset follows the chip reset 16 cycles late, so the transmitter still sees
-    // tx_clk edges after tx_data has gone idle.
+    // The divider stops 16 cycles after the chip reset and is reset one cycle later, so the
+    // transmitter still sees tx_clk edges after tx_data has gone idle.
     rocs_reset_delay u_tx_reset_delay (
         .clk(clk),
         .reset_n(rst_n),
         .hold(bist_hold),
         .test_mode(test_mode),
+        .stop_n_out(tx_stop_n),
         .reset_n_out(tx_rst_n)
     );
 
@@ -565,6 +567,7 @@ module rocs_core #(
         .rst_n(clk_rst_n),
         .scan_enable(scan_enable),
         .tx_rst_n(tx_rst_n),
+        .tx_stop_n(tx_stop_n),
         .sequencer_enable(sequencer_enable),
         .period_samples(period_samples),
         .uplink_fields(uplink_fields),

@@ -417,7 +417,7 @@ module rocs_decoder (
             total_product_sum <= '0;
             crc <= '0;
         end else begin
-            confidence <= (amplitude_difference >= {1'b0, reference[13:1]});
+            confidence <= ({amplitude_difference, 1'b0} >= {1'b0, reference});
             if (bit_index == '0) begin
                 long_reply <= bit_value;
             end

@@ -40,6 +40,7 @@ module rocs_packer (
 
     localparam logic [16:0] SLOT_SAMPLES = 17'd395;
 
+    // a window starts before its slot when MARGIN exceeds the range plus REPLY_DELAY, so window starts are two's complement
     typedef struct packed {
         logic [9:0]  index;
         logic        long_reply;
@@ -64,7 +65,7 @@ module rocs_packer (
         logic        uf5;
         logic        long_reply;
         logic [9:0]  index;
-        logic [15:0] reply_first;
+        logic [16:0] reply_first;
         logic [15:0] reply_last;
     } plan_entry_t;
 
@@ -179,7 +180,7 @@ module rocs_packer (
     logic [3:0]  retire_period;
     logic [3:0]  retire_entry;
     logic [15:0] retire_slot;
-    logic [15:0] retire_first;
+    logic [16:0] retire_first;
     logic [15:0] retire_last;
 
     plan_entry_t write_queue [2];
@@ -317,11 +318,13 @@ module rocs_packer (
                      | ({17{source_incoming}} & cand_end);
 
     // sums of the next cycle
+    // the first and last sums are compared as 18-bit two's complement. a sum past 131071 wraps, but its window then ends
+    // beyond the period, and the candidate is deferred whatever the compares give
     assign hold_step = {1'b0, slot} + {1'b0, SLOT_SAMPLES};
-    assign hold_first = {1'b0, slot} + {1'b0, early_start};
+    assign hold_first = {1'b0, slot} + {early_start[16], early_start};
     assign hold_last = {1'b0, slot} + {1'b0, early_end};
     assign step_step = slot_step + {1'b0, SLOT_SAMPLES};
-    assign step_first = slot_step + {1'b0, early_start};
+    assign step_first = slot_step + {early_start[16], early_start};
     assign step_last = slot_step + {1'b0, early_end};
 
     // compares of the next cycle
@@ -331,16 +334,16 @@ module rocs_packer (
     assign compare_slot_end = sums_ready ? step_step : hold_step;
 
     // a commit places window placed_count from reply_first and reply_last, which are compared directly
-    assign newest_transmit = (slot_step[16:0] < reply_last[16:0]) & ({1'b0, reply_first} < step_step);
-    assign newest_reply = (step_first < {1'b0, reply_last[16:0]}) & ({1'b0, reply_first} < step_last);
+    assign newest_transmit = (slot_step[16:0] < reply_last[16:0]) & ($signed({reply_first[16], reply_first}) < $signed(step_step));
+    assign newest_reply = ($signed(step_first) < $signed({1'b0, reply_last[16:0]})) & ($signed({reply_first[16], reply_first}) < $signed(step_last));
 
     for (genvar i = 0; i < 16; i++) begin : gen_window
         assign placed[i] = (placed_count > 5'(i));
         assign newest[i] = (placed_count == 5'(i));
 
-        assign transmit_next[i] = placed[i] & (compare_slot < window_end[i]) & ({1'b0, window_start[i]} < compare_slot_end);
-        assign hold_reply_next[i] = placed[i] & (hold_first < {1'b0, window_end[i]}) & ({1'b0, window_start[i]} < hold_last);
-        assign step_reply_next[i] = newest[i] ? newest_reply : (placed[i] & (step_first < {1'b0, window_end[i]}) & ({1'b0, window_start[i]} < step_last));
+        assign transmit_next[i] = placed[i] & (compare_slot < window_end[i]) & ($signed({window_start[i][16], window_start[i]}) < $signed(compare_slot_end));
+        assign hold_reply_next[i] = placed[i] & ($signed(hold_first) < $signed({1'b0, window_end[i]})) & ($signed({window_start[i][16], window_start[i]}) < $signed(hold_last));
+        assign step_reply_next[i] = newest[i] ? newest_reply : (placed[i] & ($signed(step_first) < $signed({1'b0, window_end[i]})) & ($signed({window_start[i][16], window_start[i]}) < $signed(step_last)));
     end
 
     // the results are loaded every cycle and read only in a decision, so they take no reset
@@ -657,7 +660,7 @@ module rocs_packer (
             retire_period <= 4'd0;
             retire_entry <= 4'd0;
             retire_slot <= 16'd0;
-            retire_first <= 16'd0;
+            retire_first <= 17'd0;
             retire_last <= 16'd0;
         end else begin
             retire_commit <= commit;
@@ -666,7 +669,7 @@ module rocs_packer (
             retire_period <= period;
             retire_entry <= placed_count[3:0];
             retire_slot <= slot[15:0];
-            retire_first <= reply_first[15:0];
+            retire_first <= reply_first;
             retire_last <= reply_last[15:0];
         end
     end
@@ -737,9 +740,9 @@ module rocs_packer (
         end else begin
             pw_addr <= {write_entry.period, write_entry.entry, write_word};
             if (write_word) begin
-                pw_din <= {write_entry.reply_last, write_entry.reply_first};
+                pw_din <= {write_entry.reply_last, write_entry.reply_first[15:0]};
             end else begin
-                pw_din <= {write_entry.slot, 1'b1, write_entry.uf5, write_entry.long_reply, 3'd0, write_entry.index};
+                pw_din <= {write_entry.slot, 1'b1, write_entry.uf5, write_entry.long_reply, write_entry.reply_first[16], 2'd0, write_entry.index};
             end
         end
     end

@@ -318,6 +318,9 @@ module rocs_predictor (
     assign inside_beam = predicted_target & (offset_magnitude <= {1'b0, beam_half_width});
 
     assign reply_span = predicted_long ? LONG_REPLY_SAMPLES : SHORT_REPLY_SAMPLES;
+
+    // the start goes out as 17-bit two's complement, because MARGIN can exceed the range plus REPLY_DELAY.
+    // every window that ends inside the period starts between -255 and 64255, which 17 bits hold
     assign window_start = {1'b0, predicted_range} + {1'b0, reply_delay} - {9'd0, window_margin};
     assign window_end = {2'b00, predicted_range} + {2'b00, reply_delay} + {10'd0, window_margin} + reply_span;
     // a range clamped at 65535 always ends beyond the period, so overflow only forces the drop

@@ -3,6 +3,7 @@ module rocs_reset_delay (
     input  logic reset_n,
     input  logic hold,
     input  logic test_mode,
+    output logic stop_n_out,
     output logic reset_n_out
 );
 
@@ -10,12 +11,12 @@ module rocs_reset_delay (
     logic first_stage;
     logic second_stage;
     logic request_seen_n;
-    logic [14:2] history;
+    logic [15:2] history;
 
     assign request_n = reset_n & ~hold;
 
     // These flops have no reset because they generate one. They sample the request level, so they
-    // settle within 16 edges of a held reset from any start. A request shorter than 15 cycles is
+    // settle within 17 edges of a held reset from any start. A request shorter than 16 cycles is
     // not passed on.
     always_ff @(posedge clk) begin
         first_stage <= request_n;
@@ -33,8 +34,11 @@ module rocs_reset_delay (
     );
 
     always_ff @(posedge clk) begin
-        history <= {history[13:2], request_seen_n};
+        history <= {history[14:2], request_seen_n};
     end
+
+    // stop, one edge ahead of the reset
+    assign stop_n_out = test_mode | request_seen_n | (|history[14:2]);
 
     // test mode bypass, so that scan shift through the stages resets nothing
     assign reset_n_out = test_mode ? reset_n : second_stage;

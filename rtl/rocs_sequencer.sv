@@ -3,6 +3,7 @@ module rocs_sequencer (
     input  logic        rst_n,
     input  logic        scan_enable,
     input  logic        tx_rst_n,
+    input  logic        tx_stop_n,
     input  logic        sequencer_enable,
     input  logic [15:0] period_samples,
     input  logic [21:0] uplink_fields,
@@ -550,6 +551,8 @@ module rocs_sequencer (
   );
 
   // transmit clock divider
+  // a stop holds the divider in its reset state but lets a high phase already begun run its two
+  // cycles. tx_rst_n follows one edge after the stop, by which time tx_clk is low
   logic [2:0] tx_divider;
   logic       tx_clk_q;
   logic       tx_update;
@@ -558,7 +561,7 @@ module rocs_sequencer (
     if (!tx_rst_n) begin
       tx_divider <= 3'd4;
       tx_clk_q <= 1'b0;
-    end else begin
+    end else if (tx_stop_n || tx_divider != 3'd4) begin
       if (tx_divider == 3'd4) begin
         tx_divider <= 3'd0;
       end else begin
@@ -635,6 +638,19 @@ module rocs_sequencer (
 
   // the parity field of the message doubles as the crc register
   assign crc_next = {message_q[22:0], 1'b0} ^ ({24{message_q[55] ^ message_q[23]}} & CRC_GENERATOR);
+
+  // the uplink folds in the upper half of the address times the generator, not the address.
+  // replies keep the plain address
+  function automatic logic [23:0] uplink_address(input logic [23:0] address);
+    logic [47:0] product;
+    product = {address, 24'd0};
+    for (int shift = 0; shift < 24; shift++) begin
+      if (CRC_GENERATOR[shift]) begin
+        product = product ^ (48'(address) << shift);
+      end
+    end
+    return product[47:24];
+  endfunction
 
   always_comb begin
     tx_data_d = tx_data_q;
@@ -726,7 +742,7 @@ module rocs_sequencer (
     end else if (crc_count_q != 6'd0) begin
       message_q <= {message_q[54:24], message_q[55], crc_next};
     end else if (fold) begin
-      message_q[23:0] <= message_q[23:0] ^ address_q;
+      message_q[23:0] <= message_q[23:0] ^ uplink_address(address_q);
     end else begin
       message_q <= {message_q[54:0], 1'b0};
     end

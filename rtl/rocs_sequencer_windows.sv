@@ -64,6 +64,7 @@ module rocs_sequencer_windows (
   logic [5:0]  search_issue_q;
   logic [5:0]  search_received_q;
   logic [9:0]  candidate_index_q;
+  logic        candidate_sign_q;
   logic        hit_q;
   logic        window_hit;
   logic        search_finish;
@@ -78,18 +79,20 @@ module rocs_sequencer_windows (
   // each decoder queues two records, one for each reply buffer half. a decoder can claim its
   // next reply before the assembler asks for the match of the last one, and a half is released
   // only after that answer, so two entries are enough
-  // a record holds the arrival offset until a window is hit, then the target index
+  // a record holds the arrival offset until a window is hit, then the target index. the offset
+  // is negative for a reply that arrived before its period opened, which a window starting
+  // before the period can still take
   logic [4:0][1:0]       entry_valid_q;
   logic [4:0][1:0]       entry_pending_q;
   logic [4:0][1:0]       entry_generation_q;
   logic [4:0][1:0]       entry_found;
-  logic [4:0][1:0][15:0] entry_record;
+  logic [4:0][1:0][16:0] entry_record;
   logic [4:0]            head_q;
   logic [4:0]            tail_q;
   logic [4:0]            decoder_pending;
   logic                  searchable;
 
-  assign searchable = open_valid && open_count != 5'd0 && phase >= PREAMBLE_SAMPLES;
+  assign searchable = open_valid && open_count != 5'd0;
 
   for (genvar decoder = 0; decoder < 5; decoder++) begin : gen_queue
     logic push;
@@ -118,7 +121,7 @@ module rocs_sequencer_windows (
       logic        write;
       logic        record_clk;
       logic        found_q;
-      logic [15:0] record_q;
+      logic [16:0] record_q;
 
       assign searched = search_active_q && search_decoder_q == 3'(decoder) && search_slot_q == 1'(slot);
       assign write = push && tail_q[decoder] == 1'(slot);
@@ -155,10 +158,10 @@ module rocs_sequencer_windows (
           record_q <= '0;
         end else if (write) begin
           found_q <= 1'b0;
-          record_q <= phase - PREAMBLE_SAMPLES;
+          record_q <= {1'b0, phase} - {1'b0, PREAMBLE_SAMPLES};
         end else begin
           found_q <= 1'b1;
-          record_q <= {6'd0, candidate_index_q};
+          record_q <= {7'd0, candidate_index_q};
         end
       end
 
@@ -189,14 +192,15 @@ module rocs_sequencer_windows (
   // sequential search
   // every word is read and the search ends with the last one, so no read of an earlier search
   // is still in flight
-  logic [15:0] search_offset;
+  // the window start is two's complement, with its sign in bit 12 of the first word
+  logic [16:0] search_offset;
 
   assign search_offset = entry_record[search_decoder_q][search_slot_q];
   assign window_hit = search_result
                       && search_received_q[0]
                       && !hit_q
-                      && result_data[15:0] <= search_offset
-                      && search_offset < result_data[31:16];
+                      && $signed({candidate_sign_q, result_data[15:0]}) <= $signed(search_offset)
+                      && $signed(search_offset) < $signed({1'b0, result_data[31:16]});
 
   // a period changed under a pending claim can leave an empty search, which ends at once
   assign search_finish = search_active_q
@@ -283,8 +287,10 @@ module rocs_sequencer_windows (
   always_ff @(posedge candidate_clk or negedge rst_n) begin
     if (!rst_n) begin
       candidate_index_q <= '0;
+      candidate_sign_q <= 1'b0;
     end else begin
       candidate_index_q <= result_data[9:0];
+      candidate_sign_q <= result_data[12];
     end
   end
 

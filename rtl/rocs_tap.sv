@@ -72,6 +72,9 @@ module rocs_tap (
   // status and acknowledge synchronizers
   logic [12:0] status;
   logic [12:0] status_sync;
+  logic [12:0] status_previous_q;
+  logic        status_settled;
+  logic [12:0] status_shown;
   logic        start_acknowledge_sync;
   logic        abort_acknowledge_sync;
 
@@ -85,6 +88,21 @@ module rocs_tap (
         .q    (status_sync[bit_index])
     );
   end
+
+  // the engine changes running, done and pass on one edge, and their synchronizers can resolve a
+  // tck cycle apart. done is shown only when two successive samples of the whole status agree, so
+  // a capture that shows done also shows that run's pass and fail flags. this needs the bits to
+  // arrive within one tck cycle of each other, which the 10 ns bound on the crossing gives
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      status_previous_q <= '0;
+    end else begin
+      status_previous_q <= status_sync;
+    end
+  end
+
+  assign status_settled = status_sync == status_previous_q;
+  assign status_shown = {status_sync[12:2], status_sync[1] && status_settled, status_sync[0]};
 
   rocs_sync u_start_acknowledge_sync (
       .clk  (tck),
@@ -128,7 +146,7 @@ module rocs_tap (
     end else if (state_q == CAPTURE_DR) begin
       case (instruction_q)
         IDCODE:      data_shift_q <= IDCODE_VALUE;
-        BIST_STATUS: data_shift_q <= {19'd0, status_sync};
+        BIST_STATUS: data_shift_q <= {19'd0, status_shown};
         default:     data_shift_q <= '0;
       endcase
     end else if (state_q == SHIFT_DR) begin

@@ -37,6 +37,7 @@ step "reference model tests" python3 -m pytest -q -p no:cacheprovider tests/test
 step "sign-off lock, design, bench, coverage and mutants" signoff_step build/ci_function --only lock,design,bench,coverage,mutants
 step "packer lockstep against its previous version" make lockstep
 step "gating bench and its mutants" make gating_bench
+step "BIST status polled with a late synchronizer" make bist_status
 step "flow through placement" make place
 step "floorplan and scan targets" make check_floorplan
 step "sign-off early on the placed database" signoff_step build/ci_early --early build/rocs_chip/place.odb

@@ -81,6 +81,24 @@ top = "rocs_gating_tb"
 files = ["tests/rocs_gating_tb.sv", "tb/rocs_tb_uplink_receiver.sv"]
 plusargs = ["+test=gating"]
 
+# reply windows that begin before their slot, and a reply found in the period after its arrival
+[[extra_bench]]
+top = "rocs_windows_tb"
+files = ["tests/rocs_windows_tb.sv", "tb/rocs_tb_uplink_receiver.sv"]
+plusargs = ["+test=windows"]
+
+# tx_clk pulses at the port when rst_n falls at each phase of tx_clk and when a BIST run starts
+[[extra_bench]]
+top = "rocs_tx_clock_tb"
+files = ["tests/rocs_tx_clock_tb.sv", "tb/rocs_tb_jtag.sv"]
+plusargs = ["+test=tx_clock"]
+
+# a reply bit whose |A - B| is 0.5 under half the sum of the last preamble pulse
+[[extra_bench]]
+top = "rocs_confidence_tb"
+files = ["tests/rocs_confidence_tb.sv"]
+plusargs = ["+test=confidence"]
+
 # scan flops, the scan-enable net and the chain links are added by the flow
 [[inserted]]
 hold = { test_mode = 0 }
@@ -120,7 +138,7 @@ reason = "the last flops of the adc_clk and hin_clk chains drive tx_data[0] and 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_hostif.u_input.drop_count_gray[*]_reg", "u_core.u_hostif.u_input.write_pointer_gray[*]_reg", "u_core.u_hostif.u_parser.read_pointer_gray[*]_reg", "u_core.u_mbist.abort_acknowledge_reg", "u_core.u_mbist.done_reg", "u_core.u_mbist.fail[*]_reg", "u_core.u_mbist.pass_reg", "u_core.u_mbist.running_reg", "u_core.u_mbist.start_acknowledge_reg", "u_core.u_sfe.write_pointer_gray[*]_reg", "u_core.u_tap.bist_abort_toggle_reg", "u_core.u_tap.bist_start_toggle_reg"]
-reason = "Gray pointers and the drop count change one bit at a time; BIST start and abort are toggles with acknowledge; BIST status is static while the TAP reads it"
+reason = "Gray pointers and the drop count change one bit at a time; BIST start and abort are toggles with acknowledge; the BIST status bits change together at a start and at the end of a run, and the TAP shows done only when two successive tck samples of the whole status agree, so a capture that shows done holds that run's pass and fail flags"
 
 # in shift mode the scan enable selects each synchronizer stage's scan input, between the stages
 [[crossing]]
@@ -140,4 +158,4 @@ scheme = "reset"
 modes = ["func", "bist"]
 from = ["rst_n", "trst_n", "u_core.u_hostif.u_parser.reader_ready_reg", "u_core.u_mbist.bist_hold_reg"]
 gated_by = ["u_core.u_tx_reset_delay.history[*]_reg", "u_core.u_tx_reset_delay.u_history_sync.*_reg"]
-reason = "rst_n and the BIST hold enter the functional reset synchronizers, trst_n the test reset synchronizers; the core side's ready flag holds the host input side until the core domain is out of reset; in the transmitter reset delay the request history, taken through its own synchronizer, holds the second stage released for 15 cycles after the request, which delays the reset's assertion and leaves its release to the two stages"
+reason = "rst_n and the BIST hold enter the functional reset synchronizers, trst_n the test reset synchronizers; the core side's ready flag holds the host input side until the core domain is out of reset; in the transmitter reset delay the request history, taken through its own synchronizer, holds the second stage released for 16 cycles after the request, which delays the reset's assertion and leaves its release to the two stages"

@@ -198,6 +198,7 @@ module lockstep_tb;
     int          direct_takes = 0;
     int          queue_peak = 0;
     int          busy_restarts = 0;
+    int          early_windows = 0;
 
     function automatic int unsigned draw(int unsigned limit);
         return $urandom % limit;
@@ -234,8 +235,8 @@ module lockstep_tb;
     task automatic summary(string verdict);
         $display("LOCKSTEP %s seed %0d cycles %0d dwells %0d commits %0d differing %0d windows %s restarts %0d registers %0d latency %0d",
                  verdict, seed, cycle, dwells, commits, differing, windows, restarts, registers, latency);
-        $display("cases starts %0d restarts %0d busy_restarts %0d defers %0d jumps %0d closes %0d replays %0d stalls %0d list_drops %0d plan_drops %0d sixteenth %0d back_to_back %0d jump_takes %0d newest_transmit %0d new_takebacks %0d replay_takebacks %0d replay_pushes %0d full_replays %0d direct_takes %0d queue_peak %0d",
-                 starts, restarts_done, busy_restarts, defers, jumps, closes, replays, stalls, list_drops, plan_drops, sixteenth, back_to_back, jump_takes, newest_transmit, new_takebacks, replay_takebacks, replay_pushes, full_replays, direct_takes, queue_peak);
+        $display("cases starts %0d restarts %0d busy_restarts %0d defers %0d jumps %0d closes %0d replays %0d stalls %0d list_drops %0d plan_drops %0d sixteenth %0d back_to_back %0d jump_takes %0d newest_transmit %0d new_takebacks %0d replay_takebacks %0d replay_pushes %0d full_replays %0d direct_takes %0d early_windows %0d queue_peak %0d",
+                 starts, restarts_done, busy_restarts, defers, jumps, closes, replays, stalls, list_drops, plan_drops, sixteenth, back_to_back, jump_takes, newest_transmit, new_takebacks, replay_takebacks, replay_pushes, full_replays, direct_takes, early_windows, queue_peak);
     endtask
 
     task automatic stop_run(string reason);
@@ -328,10 +329,11 @@ module lockstep_tb;
             tx_limit = 16'(7000 + draw(58000));
         end
 
-        // a short reply delay and wide margins let a transmission meet the window placed just before
+        // a short reply delay and wide margins let a transmission meet the window placed just before.
+        // the delay stays at or below the margin, so that near targets have windows starting before their slot
         if (windows == "near") begin
             margin = int'(draw(256));
-            reply_delay = margin + int'(draw(400));
+            reply_delay = int'(draw(margin + 1));
         end else if (windows == "random" && draw(2) == 0) begin
             margin = int'(draw(256));
             reply_delay = margin + int'(draw(4000));
@@ -387,6 +389,7 @@ module lockstep_tb;
             replay_pushes += tally(u_previous.take_replay & u_previous.deferred_push);
             full_replays += tally(u_previous.take_replay & (u_previous.deferred_count == 6'd32));
             direct_takes += tally(u_previous.take_new & (u_previous.input_count == 4'd0));
+            early_windows += tally(u_previous.commit & u_previous.reply_first[17]);
             if (int'(u_previous.input_count) > queue_peak) begin
                 queue_peak = int'(u_previous.input_count);
             end

@@ -298,6 +298,16 @@ module rocs_gating_tb;
     return crc;
   endfunction
 
+  // the uplink overlays the upper half of the 48-bit product of the address and the generator
+  function automatic logic [23:0] uplink_address(input logic [23:0] address);
+    logic [47:0] product;
+    product = 48'h0;
+    for (int shift = 0; shift < 25; shift++)
+      if (25'h1FFF409 >> shift & 25'h1)
+        product = product ^ (48'(address) << shift);
+    return product[47:24];
+  endfunction
+
   function automatic logic [31:0] uplink_data();
     return {5'd4, UPLINK_FIELDS[2:0], 5'd0, UPLINK_FIELDS[5:3], UPLINK_FIELDS[21:6]};
   endfunction
@@ -305,14 +315,15 @@ module rocs_gating_tb;
   task automatic check_uplink(input int number, input logic [23:0] address, input string name);
     logic [55:0] expected;
     logic [55:0] message;
-    expected = {uplink_data(), parity(uplink_data()) ^ address};
+    expected = {uplink_data(), parity(uplink_data()) ^ uplink_address(address)};
     if (uplinks.size() <= number) begin
       error($sformatf("uplink %0d to the %s target is missing", number, name));
     end else begin
       message = uplinks[number];
       if (message !== expected)
-        error($sformatf("uplink %0d to the %s target carries %h (address %h), expected %h (address %h)", number,
-                        name, message, message[23:0] ^ parity(message[55:24]), expected, address));
+        error($sformatf("uplink %0d to the %s target carries %h (overlay %h), expected %h (overlay %h of address %h)",
+                        number, name, message, message[23:0] ^ parity(message[55:24]), expected,
+                        uplink_address(address), address));
     end
   endtask
 
@@ -394,6 +405,8 @@ module rocs_gating_tb;
     logic found;
 
     $display("test uplink_address");
+    if (uplink_address(24'h123456) !== 24'h1C2732)
+      error($sformatf("uplink sequence of address 123456 is %h, expected 1c2732", uplink_address(24'h123456)));
     reset_chip();
     write_register(REG_PERIOD, PERIOD);
     write_register(REG_TX_LIMIT, TX_LIMIT);

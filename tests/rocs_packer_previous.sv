@@ -40,6 +40,7 @@ module rocs_packer_previous (
 
     localparam logic [16:0] SLOT_SAMPLES = 17'd395;
 
+    // a window starts before its slot when MARGIN exceeds the range plus REPLY_DELAY, so window starts are two's complement
     typedef struct packed {
         logic [9:0]  index;
         logic        long_reply;
@@ -64,7 +65,7 @@ module rocs_packer_previous (
         logic        uf5;
         logic        long_reply;
         logic [9:0]  index;
-        logic [15:0] reply_first;
+        logic [16:0] reply_first;
         logic [15:0] reply_last;
     } plan_entry_t;
 
@@ -142,7 +143,7 @@ module rocs_packer_previous (
     logic [3:0]  retire_period;
     logic [3:0]  retire_entry;
     logic [15:0] retire_slot;
-    logic [15:0] retire_first;
+    logic [16:0] retire_first;
     logic [15:0] retire_last;
 
     plan_entry_t write_queue [2];
@@ -196,8 +197,8 @@ module rocs_packer_previous (
     // compare against placed windows
     for (genvar i = 0; i < 16; i++) begin : gen_window
         assign placed[i] = (placed_count > 5'(i));
-        assign transmit_meets[i] = placed[i] & (slot < window_end[i]) & ({1'b0, window_start[i]} < slot_step);
-        assign reply_meets[i] = placed[i] & (reply_first < {1'b0, window_end[i]}) & ({1'b0, window_start[i]} < reply_last);
+        assign transmit_meets[i] = placed[i] & (slot < window_end[i]) & ($signed({window_start[i][16], window_start[i]}) < $signed(slot_step));
+        assign reply_meets[i] = placed[i] & ($signed(reply_first) < $signed({1'b0, window_end[i]})) & ($signed({window_start[i][16], window_start[i]}) < $signed(reply_last));
     end
 
     assign transmit_hit = |transmit_meets;
@@ -256,9 +257,11 @@ module rocs_packer_previous (
     assign select_step = commit;
     assign select_hold = ~select_restart & ~select_jump & ~select_step;
 
-    assign step_first = slot_step + {1'b0, current_next.window_start};
+    // the first and last sums are compared as 18-bit two's complement. a sum past 131071 wraps, but its window then ends
+    // beyond the period, and the candidate is deferred whatever the compares give
+    assign step_first = slot_step + {current_next.window_start[16], current_next.window_start};
     assign step_last = slot_step + {1'b0, current_next.window_end};
-    assign hold_first = {1'b0, slot} + {1'b0, current_next.window_start};
+    assign hold_first = {1'b0, slot} + {current_next.window_start[16], current_next.window_start};
     assign hold_last = {1'b0, slot} + {1'b0, current_next.window_end};
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -278,7 +281,7 @@ module rocs_packer_previous (
                        | ({18{select_step}} & (slot_step + {1'b0, SLOT_SAMPLES}))
                        | ({18{select_hold}} & ({1'b0, slot} + {1'b0, SLOT_SAMPLES}));
 
-            reply_first <= ({18{select_restart}} & {1'b0, current_next.window_start})
+            reply_first <= ({18{select_restart}} & {current_next.window_start[16], current_next.window_start})
                          | ({18{select_step}} & step_first)
                          | ({18{select_hold}} & hold_first);
 
@@ -424,7 +427,7 @@ module rocs_packer_previous (
             retire_period <= 4'd0;
             retire_entry <= 4'd0;
             retire_slot <= 16'd0;
-            retire_first <= 16'd0;
+            retire_first <= 17'd0;
             retire_last <= 16'd0;
         end else begin
             retire_commit <= commit;
@@ -433,7 +436,7 @@ module rocs_packer_previous (
             retire_period <= period;
             retire_entry <= placed_count[3:0];
             retire_slot <= slot[15:0];
-            retire_first <= reply_first[15:0];
+            retire_first <= reply_first[16:0];
             retire_last <= reply_last[15:0];
         end
     end
@@ -476,9 +479,9 @@ module rocs_packer_previous (
                 write_word <= ~write_word;
                 pw_addr <= {write_entry.period, write_entry.entry, write_word};
                 if (write_word) begin
-                    pw_din <= {write_entry.reply_last, write_entry.reply_first};
+                    pw_din <= {write_entry.reply_last, write_entry.reply_first[15:0]};
                 end else begin
-                    pw_din <= {write_entry.slot, 1'b1, write_entry.uf5, write_entry.long_reply, 3'd0, write_entry.index};
+                    pw_din <= {write_entry.slot, 1'b1, write_entry.uf5, write_entry.long_reply, write_entry.reply_first[16], 2'd0, write_entry.index};
                 end
             end
         end

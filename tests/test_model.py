@@ -48,12 +48,12 @@ def test_crc_rejects_flipped_bit():
     assert model.crc24(bits[:88]) ^ model.bits_to_int(bits[88:]) != 0
 
 
-def test_uplink_parity_leaves_address():
+def test_uplink_parity_leaves_uplink_address():
     entry = model.PlanEntry(slot=0, index=3, long=1, uf5=0, start=0, end=0)
     message = model.int_to_bits(model.uplink_message(entry, 0x4840D6, 0), 56)
     assert message[:5] == [0, 0, 1, 0, 0]
     assert model.bits_to_int(message[8:13]) == 16
-    assert model.crc24(message[:32]) ^ model.bits_to_int(message[32:]) == 0x4840D6
+    assert model.crc24(message[:32]) ^ model.bits_to_int(message[32:]) == model.uplink_address(0x4840D6)
 
 
 def test_blocked_slot_moves_on():
@@ -197,7 +197,7 @@ def sequencer_run(updates, arrival, reply_address):
     return chip.run(sums, ratios, packets)
 
 
-def uplink_address(message):
+def uplink_overlay(message):
     bits = model.int_to_bits(message, 56)
     return model.crc24(bits[:32]) ^ model.bits_to_int(bits[32:])
 
@@ -213,7 +213,7 @@ def test_reply_in_window_matches():
 def test_address_read_for_the_slot():
     outcome = sequencer_run([(3000, 0xA47FD9)], 6000 + 2955, 0xA47FD9)
     assert not outcome.warnings
-    assert uplink_address(outcome.uplinks[0][1]) == 0xA47FD9
+    assert uplink_overlay(outcome.uplinks[0][1]) == model.uplink_address(0xA47FD9)
     assert outcome.matches == [(1, 5)]
 
     outcome = sequencer_run([(5950, 0xA47FD9)], 6000 + 2955, 0xA47FD9)
@@ -223,7 +223,7 @@ def test_address_read_for_the_slot():
 def test_address_compared_at_report():
     outcome = sequencer_run([(9500, 0xA47FD9)], 6000 + 2955, 0x4840D6)
     assert not outcome.warnings
-    assert uplink_address(outcome.uplinks[0][1]) == 0x4840D6
+    assert uplink_overlay(outcome.uplinks[0][1]) == model.uplink_address(0x4840D6)
     assert outcome.matches == [(0, 0)]
 
     outcome = sequencer_run([(10200, 0xA47FD9)], 6000 + 2955, 0x4840D6)
@@ -238,6 +238,33 @@ def test_window_of_period_open_at_claim():
     reply = model.Reply(*([0] * 12))
     assert chip.match(reply._replace(arrival=6000 + 5890, claim=6000 + 5989), [scheduled]) == 9
     assert chip.match(reply._replace(arrival=6000 + 5902, claim=6000 + 6001), [scheduled]) is None
+
+
+def test_window_before_its_slot():
+    # with MARGIN above REPLY_DELAY both windows begin before their slot, and target 1's
+    # transmit interval at slot 395 meets target 0's window
+    control = model.CONTROL_SCREEN | model.CONTROL_SEQUENCER | model.CONTROL_DECODER
+    registers = {model.REGISTER_CONTROL: control, model.REGISTER_PERIOD: 6000, model.REGISTER_TX_LIMIT: 5000,
+                 model.REGISTER_REPLY_DELAY: 20, model.REGISTER_MARGIN: 200}
+    chip = model.Chip(240, registers)
+    first = model.TargetRecord(address=0xA00000, valid=1, range=0, azimuth=0x1000, reference_time=100)
+    second = replace(first, address=0xB00001, range=100)
+    packets = [target_packet(100, 0, first), target_packet(300, 1, second)]
+    packets.append(model.HostPacket(600, [model.PACKET_BEAM << 12, 0x1000, 0x100, 100]))
+
+    # the reply arrives 50 samples before the plan starts and is claimed in its first period
+    bits = model.int_to_bits(4, 5) + [0] * 27
+    bits += model.int_to_bits(model.crc24(bits) ^ 0xA00000, 24)
+    sums, ratios = reply_video(bits, start=6000 - 50)
+    sums += [2] * 12400
+    ratios += [0] * 12400
+    outcome = chip.run(sums, ratios, packets)
+
+    periods = outcome.plans[0].plan.periods
+    assert [[(entry.index, entry.slot, entry.start, entry.end) for entry in period] for period in periods] == [
+        [(0, 0, -180, 1500)], [(1, 0, -80, 1600)]]
+    assert [(start, index) for start, _, index in outcome.uplinks] == [(6000, 0), (12000, 1)]
+    assert outcome.matches == [(1, 0)]
 
 
 def test_screen_bound_on_small_sample():
@@ -335,3 +362,34 @@ def test_case_comparison_sees_one_changed_byte(tmp_path):
     data[-2] ^= 1
     target.write_bytes(bytes(data))
     assert differing_case_files(written, committed) == [f"packer/{target.name}"]
+
+
+def test_uplink_parity_of_address_123456():
+    # the uplink overlays the address times the generator, the reply the plain address
+    control = model.CONTROL_SCREEN | model.CONTROL_SEQUENCER
+    chip = model.Chip(240, {model.REGISTER_CONTROL: control, model.REGISTER_PERIOD: 6000,
+                            model.REGISTER_TX_LIMIT: 3000})
+    record = model.TargetRecord(address=0x123456, valid=1, range=300, azimuth=0x1000, reference_time=100)
+    packets = [target_packet(100, 0, record)]
+    packets.append(model.HostPacket(400, [model.PACKET_BEAM << 12, 0x1000, 0x100, 100]))
+    outcome = chip.run([0] * 12000, [0] * 12000, packets)
+    assert [(index, message) for _, message, index in outcome.uplinks] == [(0, 0x200000009C416D)]
+    assert model.uplink_address(0x123456) == 0x1C2732
+
+
+def test_confidence_at_exact_half_of_reference():
+    # the last preamble pulse sums to 3011, and bit 9 has A = 3010 and B = 1505, just under half
+    bits = model.int_to_bits(4, 5) + [0, 0, 0, 0, 1] + [0] * 22
+    bits += model.int_to_bits(model.crc24(bits) ^ 0x123456, 24)
+    sums, ratios = reply_video(bits, level=301)
+    sums = [0 if value == 2 else value for value in sums]
+    sums[50 + 90] = 302
+    late = 50 + 160 + 20 * 9 + 10
+    sums[late:late + 10] = [301] * 5 + [0] * 5
+    chip = model.Chip(240, {model.REGISTER_CONTROL: model.CONTROL_DECODER | model.CONTROL_DETAIL})
+    outcome = chip.run(sums + [0] * 400, ratios + [0] * 400, [])
+    reply = outcome.replies[0]
+    assert reply.reference == 3011
+    assert reply.confidence == [1] * 9 + [0] + [1] * 46
+    assert outcome.reports[0] == 0x10001001
+    assert outcome.reports[8 + 9] & 0x3 == 0x1

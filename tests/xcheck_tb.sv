@@ -87,7 +87,7 @@ module xcheck_tb;
         #1 rst_n = 1'b0;
         trst_n = 1'b0;
 
-        // the transmitter divider enters reset 16 cycles after rst_n falls, so the watch starts later
+        // the transmitter divider enters reset 17 cycles after rst_n falls, so the watch starts later
         repeat (RESET_CYCLES / 2) @(posedge clk);
         checking = 1'b1;
         repeat (RESET_CYCLES / 2) @(posedge clk);

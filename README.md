@@ -231,7 +231,8 @@ about 20 minutes on an idle machine):
 
 It runs the model's tests, `signoff run signoff/rocs_chip.toml --only lock,design,bench,coverage,mutants`,
 the packer's lockstep against its previous version with its planted faults (`make lockstep`),
-the gating bench with its two mutants (`make gating_bench`), the flow through placement
+the gating bench with its two mutants (`make gating_bench`), the BIST status poll with a late
+synchronizer (`make bist_status`), the flow through placement
 (`make place`), the floorplan check and `signoff run --early` on the placed database, and
 ends with a count of passed and failed steps; any failed step fails it.
 
@@ -248,6 +249,7 @@ ends with a count of passed and failed steps; any failed step fails it.
 | `make gate_hold` | the worst fast-corner hold into the registers below each clock gate of clk and of hin_clk, in func, shift and bist, against 0.05 ns; `make gate_hold_bad` must fail |
 | `make lockstep` | the packer beside its version before the stage-6 change, on random seeds and with planted faults that must show at the ports |
 | `make gating_bench` | the gating bench on the RTL (scan enable opens every gate, the uplink carries the address that arrived with its target), and each mutant in `tests/cases/gating_mutants` must fail it |
+| `make bist_status` | BIST_STATUS polled on every tck edge around the end of a run while the pass bit's synchronizer resolves a cycle late, which must never show done without pass; the TAP patched to capture each synchronizer directly must fail |
 | `make clock_levels` | the clk tree's cells by level and kind, with their loads, arrivals and slews, and the balance buffers in each sink's path |
 | `make scan_shift` | a pattern through every scan chain of the final netlist; a cut chain must fail |
 | `make xcheck` | four-state simulation of the RTL: no control output unknown after reset |
