@@ -17,6 +17,31 @@ packets and reports in [doc/interface.rst](doc/interface.rst), and the review of
 [doc/integration.rst](doc/integration.rst). Runs are recorded in
 [runs/](runs/runs.rst).
 
+## Main since release 1.2
+
+Commit 4180f56 mends five faults of release 1.2's RTL, so the layout of release 1.2 no longer
+matches main:
+
+- The uplink's AP field now folds the uplink address sequence of ICAO Annex 10, Volume IV,
+  3.1.2.3.3.2 (the upper 24 bits of the address times the generator) where release 1.2 folded
+  the plain address, which is the downlink rule.
+- A bit's confidence flag compares 2|A - B| with the sum of the last preamble pulse, where
+  release 1.2 compared |A - B| with the truncated half.
+- A reply window that starts before its slot (MARGIN above the range plus REPLY_DELAY) keeps
+  its sign in the packer, the plan entry and the sequencer's window table, so it no longer
+  meets nothing.
+- `tx_clk` stops after a whole high phase of two core cycles when the core domain enters
+  reset or a BIST run starts.
+- The TAP shows BIST done only when two successive `tck` samples of the whole status agree,
+  so a poll never reads done without that run's pass and fail flags.
+
+Each mend has a test that failed on release 1.2's RTL: the gating bench's uplink check and
+the extra benches `rocs_confidence_tb`, `rocs_windows_tb` and `rocs_tx_clock_tb` (in
+sign-off), and `make bist_status` (in CI). CI passed at 4180f56 (8 of 8 steps, 2,416 s),
+with the locked bench and the extra benches catching the same mutants as in run full-12.
+Run full-13 rebuilds 4180f56 with `make signoff` from a clean clone; until its record is
+committed, main is not signed off, and the figures below are release 1.2's.
+
 ## Release 1.2
 
 Release 1.2 is commit c8dd725. It recovers clock power: the registers with a load enable
@@ -170,7 +195,7 @@ mutants, LVS, DRC and goals. The project's own checks passed on the same run: cl
 refused. Every target of release 1.2 is met on that run (table above). `signoff/pending` is
 empty.
 
-Open: nothing for release 1.2. Its skew and insertion delay meet their targets (release
+Open: main at 4180f56 is not signed off until run full-13 ends. Nothing is open for release 1.2. Its skew and insertion delay meet their targets (release
 1.1's requirements quote 0.578 and 3.190 ns), but are 0.027 and 0.018 ns worse than run
 full-9's own figures.
 
