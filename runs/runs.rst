@@ -285,6 +285,17 @@ without the SRAMs. A dash means the stage was not reached.
      - 0
      - 0 (router); 0 deck markers
      - 1.116
+   * - full-13
+     - 4180f56
+     - whole ``make signoff`` of the five RTL mends (uplink AP, confidence flag, windows
+       before their slot, ``tx_clk``'s last pulse, BIST status crossing) from a clean
+       clone; SIGNOFF PASS
+     - +0.784
+     - 0
+     - +0.083
+     - 0
+     - 0 (router); 0 deck markers
+     - 1.121
 
 Records:
 
@@ -315,5 +326,6 @@ Records:
 - ``rebuild-1.1.rst``: release 1.1 rebuilt for the before side of release 1.2
 - ``full-11.rst``: the first whole sign-off run of the gated design to pass, at 70b50e3
 - ``full-12.rst``: release 1.2, the same design with the gating bench in sign-off
+- ``full-13.rst``: the five RTL mends of 4180f56, signed off
 - ``gate-hold.rst``: the hold below each clock gate of clk and hin_clk on run full-12's
   final database

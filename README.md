@@ -37,10 +37,26 @@ matches main:
 
 Each mend has a test that failed on release 1.2's RTL: the gating bench's uplink check and
 the extra benches `rocs_confidence_tb`, `rocs_windows_tb` and `rocs_tx_clock_tb` (in
-sign-off), and `make bist_status` (in CI). CI passed at 4180f56 (8 of 8 steps, 2,416 s),
-with the locked bench and the extra benches catching the same mutants as in run full-12.
-Run full-13 rebuilds 4180f56 with `make signoff` from a clean clone; until its record is
-committed, main is not signed off, and the figures below are release 1.2's.
+sign-off), and `make bist_status` (in CI). CI passed at 4180f56 (8 of 8 steps, 2,416 s).
+
+Run full-13 ([runs/full-13.rst](runs/full-13.rst)) built 4180f56 with `make signoff` from a
+clean clone into an empty build folder on 8 threads. Verdict: SIGNOFF PASS (29 checks
+passed, the rest not applicable). The own checks that ran on its final database while
+sign-off ran passed (clock report, gate hold, floorplan, scan shift, tree by level). The
+drop maps, the pin timing and the pinout in this repository are still run full-12's, and
+the layout picture is run full-13's.
+
+| Figure | Target | Release 1.2 (run full-12) | Main at 4180f56 (run full-13) |
+|---|---|---|---|
+| setup, slow corner, func and bist | at least +0.2 ns | +0.418 ns | +0.784 ns |
+| hold, every mode and corner | at least +0.05 ns | +0.075 ns | +0.083 ns |
+| hold below the clock gates (own script) | at least +0.05 ns | +0.075 ns (clk), +0.113 ns (hin_clk) | +0.100 ns (clk), +0.103 ns (hin_clk) |
+| power at the power virus | at most 102 mW | 83.734 mW | 83.578 mW |
+| static IR at the power virus, VDD and VSS (sign-off) | 1.151% per rail at 1.25 times | 0.512%, 0.444% | 0.39%, 0.43% |
+| skew of clk (own script) | no worse than 0.578 ns | 0.467 ns | 0.437 ns |
+| insertion delay of clk (own script) | no worse than 3.190 ns | 2.996 ns | 2.844 ns |
+| synthesis cells (sign-off) | | 46,351 | 46,341 |
+| mutants caught, all and control (locked bench alone) | 85% and 70% | 86.7%, 90.0% | 86.7%, 90.0% |
 
 ## Release 1.2
 
@@ -52,7 +68,7 @@ threads, through the whole sign-off command with `--record` and the project's ow
 followed by `make handoff`, `make pinout` and `make pin_timing`. Verdict: SIGNOFF PASS
 (29 checks passed, the rest not applicable), and every own check of `make signoff`
 passed. To build release 1.2, check out c8dd725 and run `make signoff`. The figures, the
-layout picture, the drop maps, the pin timing and the pinout in this repository are run
+drop maps, the pin timing and the pinout in this repository are run
 full-12's.
 
 Run full-11 ([runs/full-11.rst](runs/full-11.rst)) built the same design from 70b50e3, before
@@ -195,7 +211,7 @@ mutants, LVS, DRC and goals. The project's own checks passed on the same run: cl
 refused. Every target of release 1.2 is met on that run (table above). `signoff/pending` is
 empty.
 
-Open: main at 4180f56 is not signed off until run full-13 ends. Nothing is open for release 1.2. Its skew and insertion delay meet their targets (release
+Closed on run full-13 (main at 4180f56) by sign-off with SIGNOFF PASS, the same 29 checks. Open: the drop maps, pin timing and pinout of run full-13 are not yet committed (those in doc/ are run full-12's). Nothing is open for release 1.2. Its skew and insertion delay meet their targets (release
 1.1's requirements quote 0.578 and 3.190 ns), but are 0.027 and 0.018 ns worse than run
 full-9's own figures.
 
@@ -285,7 +301,7 @@ ends with a count of passed and failed steps; any failed step fails it.
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 | `python3 model/screen_bound.py` | the in-beam bound for the screen goal |
 
-The layout picture is run full-12's. The drop maps of run full-12 are in [doc/](doc/): `ir_power_virus_VDD.png`,
+The layout picture is run full-13's. The drop maps of run full-12 are in [doc/](doc/): `ir_power_virus_VDD.png`,
 `ir_power_virus_VSS.png` (sign-off's pin voltages at 1.25 times power-virus power) and
 `ir_workload_VDD.png`, `ir_workload_VSS.png` (own analysis of the workload, an estimate),
 each with its scale in mV, its power and the worst point marked.
