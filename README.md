@@ -43,8 +43,8 @@ Run full-13 ([runs/full-13.rst](runs/full-13.rst)) built 4180f56 with `make sign
 clean clone into an empty build folder on 8 threads. Verdict: SIGNOFF PASS (29 checks
 passed, the rest not applicable). The own checks that ran on its final database while
 sign-off ran passed (clock report, gate hold, floorplan, scan shift, tree by level). The
-drop maps, the pin timing and the pinout in this repository are still run full-12's, and
-the layout picture is run full-13's.
+drop maps in this repository are still run full-12's. The layout picture, the pin timing
+(`make pin_timing RUN=full-13 COMMIT=4180f56`) and the pinout are run full-13's.
 
 | Figure | Target | Release 1.2 (run full-12) | Main at 4180f56 (run full-13) |
 |---|---|---|---|
@@ -211,7 +211,7 @@ mutants, LVS, DRC and goals. The project's own checks passed on the same run: cl
 refused. Every target of release 1.2 is met on that run (table above). `signoff/pending` is
 empty.
 
-Closed on run full-13 (main at 4180f56) by sign-off with SIGNOFF PASS, the same 29 checks. Open: the drop maps, pin timing and pinout of run full-13 are not yet committed (those in doc/ are run full-12's). Nothing is open for release 1.2. Its skew and insertion delay meet their targets (release
+Closed on run full-13 (main at 4180f56) by sign-off with SIGNOFF PASS, the same 29 checks. Open: the drop maps of run full-13 are not yet committed (those in doc/ are run full-12's). Nothing is open for release 1.2. Its skew and insertion delay meet their targets (release
 1.1's requirements quote 0.578 and 3.190 ns), but are 0.027 and 0.018 ns worse than run
 full-9's own figures.
 
