@@ -67,9 +67,8 @@ signoff` from a clean clone beside the working checkout, into an empty build fol
 threads, through the whole sign-off command with `--record` and the project's own checks,
 followed by `make handoff`, `make pinout` and `make pin_timing`. Verdict: SIGNOFF PASS
 (29 checks passed, the rest not applicable), and every own check of `make signoff`
-passed. To build release 1.2, check out c8dd725 and run `make signoff`. The figures, the
-drop maps, the pin timing and the pinout in this repository are run
-full-12's.
+passed. To build release 1.2, check out c8dd725 and run `make signoff`. The figures of this
+section are run full-12's, and so are the drop maps in this repository.
 
 Run full-11 ([runs/full-11.rst](runs/full-11.rst)) built the same design from 70b50e3, before
 the gating bench joined sign-off, with SIGNOFF PASS and every figure equal to full-12's; its
