@@ -215,6 +215,13 @@ Closed on run full-13 (main at 4180f56) by sign-off with SIGNOFF PASS, the same 
 full-9's own figures.
 
 Known weaknesses:
+- The TAP shows BIST done only when two successive `tck` samples of the status agree. A
+  fault that made that compare always true would pass every sign-off bench, since zero-delay
+  simulation changes all status bits at one instant, and only `make bist_status` (in CI) with
+  its late synchronizer catches it.
+- A `rst_n` pulse of 14 or 15 core cycles, shorter than the 16 cycles that the interface
+  specification asks for, reaches the transmit clock divider's stop but not its reset, so
+  `tx_clk` pauses and then carries on from its phase.
 - Three mutants of sign-off's draw survive on the gated design because no port shows them,
   all three a register left out of reset: pad_valid of the host input, and seq_read_ready
   and fetch_sequencer of the predictor. Each is loaded on the first clock after reset, and a
