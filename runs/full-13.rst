@@ -133,6 +133,11 @@ Run on the final database while sign-off ran (``make signoff`` runs them again a
 
 
 
+``make signoff`` then ran every own check again and ended with exit status 0, each bad case
+refused. IR maps at 1.25 times: 5.87 mV (0.489%) on VDD and 6.50 mV (0.542%) on VSS at the
+power virus (83.6 mW), the workload's own estimate 4.37 mV (0.364%) and 5.35 mV (0.446%) at
+43.8 mW. ``make pin_timing`` and ``make pinout`` followed.
+
 Release 1.2 (run full-12) against this run:
 
 .. list-table::

@@ -42,9 +42,11 @@ sign-off), and `make bist_status` (in CI). CI passed at 4180f56 (8 of 8 steps, 2
 Run full-13 ([runs/full-13.rst](runs/full-13.rst)) built 4180f56 with `make signoff` from a
 clean clone into an empty build folder on 8 threads. Verdict: SIGNOFF PASS (29 checks
 passed, the rest not applicable). The own checks that ran on its final database while
-sign-off ran passed (clock report, gate hold, floorplan, scan shift, tree by level). The
-drop maps in this repository are still run full-12's. The layout picture, the pin timing
-(`make pin_timing RUN=full-13 COMMIT=4180f56`) and the pinout are run full-13's.
+sign-off ran passed (clock report, gate hold, floorplan, scan shift, tree by level), and
+`make signoff` ended with exit status 0, every own check passing and every bad case refused.
+The layout picture, the drop maps (at 1.25 times: 0.489% VDD and 0.542% VSS at the power
+virus, 0.364% and 0.446% for the workload's own estimate), the pin timing (`make pin_timing
+RUN=full-13 COMMIT=4180f56`) and the pinout are run full-13's.
 
 | Figure | Target | Release 1.2 (run full-12) | Main at 4180f56 (run full-13) |
 |---|---|---|---|
@@ -68,7 +70,7 @@ threads, through the whole sign-off command with `--record` and the project's ow
 followed by `make handoff`, `make pinout` and `make pin_timing`. Verdict: SIGNOFF PASS
 (29 checks passed, the rest not applicable), and every own check of `make signoff`
 passed. To build release 1.2, check out c8dd725 and run `make signoff`. The figures of this
-section are run full-12's, and so are the drop maps in this repository.
+section are run full-12's.
 
 Run full-11 ([runs/full-11.rst](runs/full-11.rst)) built the same design from 70b50e3, before
 the gating bench joined sign-off, with SIGNOFF PASS and every figure equal to full-12's; its
@@ -210,7 +212,7 @@ mutants, LVS, DRC and goals. The project's own checks passed on the same run: cl
 refused. Every target of release 1.2 is met on that run (table above). `signoff/pending` is
 empty.
 
-Closed on run full-13 (main at 4180f56) by sign-off with SIGNOFF PASS, the same 29 checks. Open: the drop maps of run full-13 are not yet committed (those in doc/ are run full-12's). Nothing is open for release 1.2. Its skew and insertion delay meet their targets (release
+Closed on run full-13 (main at 4180f56) by sign-off with SIGNOFF PASS, the same 29 checks. Nothing is open for release 1.2. Its skew and insertion delay meet their targets (release
 1.1's requirements quote 0.578 and 3.190 ns), but are 0.027 and 0.018 ns worse than run
 full-9's own figures.
 
@@ -307,7 +309,7 @@ ends with a count of passed and failed steps; any failed step fails it.
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 | `python3 model/screen_bound.py` | the in-beam bound for the screen goal |
 
-The layout picture is run full-13's. The drop maps of run full-12 are in [doc/](doc/): `ir_power_virus_VDD.png`,
+The layout picture is run full-13's. The drop maps of run full-13 are in [doc/](doc/): `ir_power_virus_VDD.png`,
 `ir_power_virus_VSS.png` (sign-off's pin voltages at 1.25 times power-virus power) and
 `ir_workload_VDD.png`, `ir_workload_VSS.png` (own analysis of the workload, an estimate),
 each with its scale in mV, its power and the worst point marked.
