@@ -124,8 +124,9 @@ access port and the BIST engine alone.
        BIST run in progress is
        abandoned and the functional domains are released at once, with memory contents
        undefined. In test mode a BIST run holds no functional domain in reset, because every
-       reset synchronizer passes ``rst_n`` straight through, and the domains keep their state
-       when ``test_mode`` falls.
+       reset synchronizer passes ``rst_n`` straight through, and the functional logic runs on
+       what the memories return, so everything but the configuration registers is undefined
+       afterwards until a reset.
 
 Host input
 ----------
@@ -402,8 +403,14 @@ the start of the screen to the last commit of the dwell, counted as follows:
    * - read to decision
      - 7, and ``screen_cycles`` counts the decision cycle plus one
    * - candidate waiting in the packer's input queue
-     - no read in any cycle that begins with a candidate in the queue, so from the cycle after
-       the candidate arrives to the cycle in which it is taken
+     - a candidate arrives 6 cycles after its read and is taken in for its decision in the
+       cycle in which the candidate held before it is decided, or in the cycle in which it
+       arrives when none is held, with any replays due taken in first; it is decided at the
+       earliest in the next cycle. No read in any cycle that begins with a candidate in the queue, so from the
+       cycle after the candidate arrives to the cycle in which it is taken. A period close puts
+       a candidate taken in but not decided back at the head of its own queue (the deferred list
+       for a replay), and it is taken in again after the close, a new candidate after the
+       replays
    * - transmit hit
      - 1 more before the next decision
    * - period close
@@ -446,11 +453,16 @@ again.
 Each interrogation starts at the first ``tx_clk`` period that begins after its slot time.
 The sample of the slot time reaches the sequencer through the delay line and its
 synchronizer, so ``tx_data`` starts the interrogation 130 to 180 ns after that sample is
-captured at the ADC pins, in the third or fourth ``tx_clk`` period after it. A reply
-therefore arrives about three samples later than REPLY_DELAY counted from that sample would
-place it. The default REPLY_DELAY of 2655 is the 95 samples to the sync phase reversal plus
-the 128 us reply delay and does not include this latency, which is taken from MARGIN. With
-the defaults a reply ends about 17 samples before the end of its window instead of 20.
+captured at the ADC pins, in the third or fourth ``tx_clk`` period after it. An
+interrogation whose slot comes before the one before it has ended starts when that one ends,
+so with ``adc_clk`` faster than one fifth of ``clk`` the latency grows, for each interrogation
+before it in such a run, by 395 times the difference of the two clock periods (about 4 ns at
+200 ppm). A reply therefore arrives about three samples later than REPLY_DELAY counted from
+that sample would place it, and up to about five for the last of 16 interrogations in
+consecutive slots at 200 ppm. The default REPLY_DELAY of 2655 is the 95 samples to the sync
+phase reversal plus the 128 us reply delay and does not include this latency, which is taken
+from MARGIN. With the defaults a reply ends about 17 samples before the end of its window
+instead of 20, and at least 15 samples before it in such a run.
 
 ``tx_data`` over its 395 ``tx_clk`` periods t = 0 to 394:
 
@@ -588,22 +600,22 @@ bist. The valid window at the pins is:
 
    * - Corner
      - Valid before the rising edge, required
-     - Valid before the rising edge, run full-12
+     - Valid before the rising edge, run full-13
      - Held after the rising edge, required
-     - Held after the rising edge, run full-12
+     - Held after the rising edge, run full-13
    * - slow (1.08 V, 125 C)
      - 5.0 ns
-     - 7.01 ns
+     - 7.00 ns
      - 0 ns
      - 1.40 ns
    * - typical (1.2 V, 25 C)
      - 5.0 ns
-     - 8.01 ns
+     - 8.00 ns
      - 0 ns
      - 0.69 ns
    * - fast (1.32 V, -40 C)
      - 5.0 ns
-     - 8.56 ns
+     - 8.55 ns
      - 0 ns
      - 0.34 ns
 
@@ -675,8 +687,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures 0001
      - BYPASS
      - 1 bit
 
-A start clears done and pass. At the end of a run done is set, and pass is set only when the
-run was not aborted and no memory failed. A capture that shows done also shows the pass and
+A start clears done and pass. A start during a run and an abort without a run are ignored.
+Start and abort must not be written together. At the end of a run done is set, and pass is
+set only when the run was not aborted and no memory failed. A capture that shows done also shows the pass and
 fail flags of that run. ``trst_n`` clears the whole status.
 
 Memory BIST runs March C- on all nine memories at once through their BIST ports at 100 MHz.
