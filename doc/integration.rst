@@ -12,8 +12,10 @@ the run whose layout it was taken from.
 
 Every measured figure here names the run that produced it. Run full-12 built release 1.2
 (commit c8dd725) with the whole sign-off and the project's own checks and ended SIGNOFF
-PASS, with every own check passing. The run record
-lists the figures and the checks that ran.
+PASS, with every own check passing. Run full-13 built commit 4180f56, main since release
+1.2, in the same way and with the same outcome; the static drop figures and maps below and
+the Pinout and Pin timing documents are from it. The run records list the figures and the
+checks that ran.
 
 Clocks
 ------
@@ -323,15 +325,16 @@ estimate from the activity of the run ``workload``.
      - 43.8 mW
      -
 
-Most registers are clocked through gates (the specification's section Clock gating), so
-the flip-flops and the clock network draw 20.6 mW at the power virus, against 55.6 mW in
-release 1.1 (run full-9). The pads' 9.7 mW are mostly the forwarded ``hout_clk`` driving
-5 pF at 100 MHz.
+Run full-13 read 83.6 mW (83.578 mW) in total at the power virus; its share by group is not
+recorded, so the table gives run full-12's. Most registers are clocked through gates (the
+specification's section Clock gating), so the flip-flops and the clock network draw 20.6 mW
+at the power virus in run full-12, against 55.6 mW in release 1.1 (run full-9). The pads'
+9.7 mW are mostly the forwarded ``hout_clk`` driving 5 pF at 100 MHz.
 
 The core grid is fed from the five VDD and five VSS pads alone. The limit is 2% static drop
 per rail at 1.25 times the power-virus power. Drop is linear in current, so that is 1.6%
-(19.2 mV) at the power-virus power itself. The IO rails carry no core current and were not analysed, and the
-pads' own current is left out.
+(19.2 mV) at the power-virus power itself. The IO rails carry no core current and were not
+analysed, and the pads' own current is left out.
 
 .. list-table::
    :header-rows: 1
@@ -339,46 +342,48 @@ pads' own current is left out.
 
    * - Static drop
      - Limit
-     - VDD, run full-12
-     - VSS, run full-12
-   * - power virus, sign-off (83.7 mW)
+     - VDD, run full-13
+     - VSS, run full-13
+   * - power virus, sign-off (83.6 mW)
      - 1.6%
-     - 0.512% (6.14 mV)
-     - 0.444% (5.33 mV)
+     - 0.39% (4.69 mV)
+     - 0.43% (5.20 mV)
    * - power virus at 1.25 times its power, scaled from sign-off's pin voltages
      - 2%
-     - 0.640%
-     - 0.555%
-   * - sustained workload at 1.25 times its power (estimate)
+     - 0.489% (5.87 mV)
+     - 0.542% (6.50 mV)
+   * - sustained workload at 1.25 times its power (estimate, 43.8 mW)
      - 2%
-     - 0.486%
-     - 0.469%
+     - 0.364% (4.37 mV)
+     - 0.446% (5.35 mV)
 
-In run full-12, at 1.25 times the power virus, the worst VDD point is an upper clock buffer
-in the channel between the target file's memories (7.68 mV, 0.640%), and the worst VSS
-point lies below the lower of them (6.66 mV, 0.555%). The decoders' own cells see at most
-0.518% on VDD and 0.363% on VSS, and the stages of the clock trunk and tap at most 0.416%
-(``make ir_hotspots``).
+In run full-13, at 1.25 times the power virus, the worst VDD point lies at the west end of
+the lower edge of the lower target-file memory (``u_target_lo``), at (1444.3, 1217.2) um
+(5.87 mV, 0.489%), and the worst VSS point further east along the same edge, at (1692.2,
+1183.1) um (6.50 mV, 0.542%), as the maps mark them. The worst
+drops in the decoder bank and at the stages of the clock trunk and tap, which ``make
+ir_hotspots`` reports, are not recorded for this run; in run full-12 they were at most
+0.518% (VDD) and 0.363% (VSS) in the decoders' own cells and 0.416% at the clock stages.
 
 .. figure:: ir_power_virus_VDD.png
    :width: 48%
 
-   Static drop on VDD at 1.25 times the power-virus power, run full-12
+   Static drop on VDD at 1.25 times the power-virus power, run full-13
 
 .. figure:: ir_power_virus_VSS.png
    :width: 48%
 
-   Static drop on VSS at 1.25 times the power-virus power, run full-12
+   Static drop on VSS at 1.25 times the power-virus power, run full-13
 
 .. figure:: ir_workload_VDD.png
    :width: 48%
 
-   Static drop on VDD at 1.25 times the sustained workload's power, run full-12 (estimate)
+   Static drop on VDD at 1.25 times the sustained workload's power, run full-13 (estimate)
 
 .. figure:: ir_workload_VSS.png
    :width: 48%
 
-   Static drop on VSS at 1.25 times the sustained workload's power, run full-12 (estimate)
+   Static drop on VSS at 1.25 times the sustained workload's power, run full-13 (estimate)
 
 Pin timing
 ----------

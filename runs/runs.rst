@@ -296,6 +296,16 @@ without the SRAMs. A dash means the stage was not reached.
      - 0
      - 0 (router); 0 deck markers
      - 1.121
+   * - rebuild-13
+     - 4180f56
+     - 4180f56 rebuilt with ``make final``; equal to full-13 through global route, different
+       after detailed routing, stopped in the ECO's second round; no sign-off check
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
 
 Records:
 
@@ -327,5 +337,7 @@ Records:
 - ``full-11.rst``: the first whole sign-off run of the gated design to pass, at 70b50e3
 - ``full-12.rst``: release 1.2, the same design with the gating bench in sign-off
 - ``full-13.rst``: the five RTL mends of 4180f56, signed off
+- ``rebuild-13.rst``: 4180f56 rebuilt for full-13's lost figures, not repeatable after
+  detailed routing and stopped
 - ``gate-hold.rst``: the hold below each clock gate of clk and hin_clk on run full-12's
   final database

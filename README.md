@@ -48,6 +48,14 @@ The layout picture, the drop maps (at 1.25 times: 0.489% VDD and 0.542% VSS at t
 virus, 0.364% and 0.446% for the workload's own estimate), the pin timing (`make pin_timing
 RUN=full-13 COMMIT=4180f56`) and the pinout are run full-13's.
 
+The commits after 4180f56 change only documents, run records and pictures. The interface
+specification states when the packer takes a candidate in for its decision and what a period
+close does to it, how the latency from a slot sample grows for interrogations in consecutive
+slots when `adc_clk` is faster than one fifth of `clk`, that the functional logic is
+undefined after a BIST run in test mode, and the rules for BIST_CONTROL start and abort. The
+host output window there and the static drop figures in the integration notes are run
+full-13's. CI passed at 356d818 (8 of 8 steps, 1,161 s).
+
 | Figure | Target | Release 1.2 (run full-12) | Main at 4180f56 (run full-13) |
 |---|---|---|---|
 | setup, slow corner, func and bist | at least +0.2 ns | +0.418 ns | +0.784 ns |
@@ -262,7 +270,11 @@ Known weaknesses:
 - Detailed routing is not repeatable to the last wire on this machine at a fixed thread
   count: full-8 read -0.191 ns before its ECO where full-6 read -0.087 ns from the same
   inputs, and the ECO's rounds absorbed the difference. Runs full-11 and full-12, on two
-  machines, ended equal in every figure that sign-off recorded.
+  machines, ended equal in every figure that sign-off recorded. Run rebuild-13
+  ([runs/rebuild-13.rst](runs/rebuild-13.rst)) matched full-13 through global route and read
+  setup +0.800 ns before the ECO where full-13 read +0.787 ns, so a lost database can't be
+  recovered by building again: full-13's power share by group and its hot-spot region
+  figures are not recorded.
 - The pin timing document takes, for each input, only the endpoints whose worst path starts
   at the pin, so a path from a pin that is not the worst into its register is not shown.
 
