@@ -88,8 +88,16 @@ module rocs_sequencer (
   logic        search_busy;
   logic        swap;
 
-  // claim searches still read the executing plan, so the swap waits for them
-  assign swap = waiting_q && !running_q && sequencer_enable && !search_busy;
+  // claim searches still read the executing plan, so the swap waits for them.
+  // the first entry of a plan is read ahead in the 5 cycles after its swap, and samples come
+  // 4 to 6 cycles apart, so the swap also waits from the cycle in which the last sample of a
+  // period arrives until the boundary sample has arrived; the plan then opens at the boundary
+  // after it, with its first entry read
+  logic        boundary_near;
+
+  assign boundary_near = next_phase_q == 16'd0
+                         || (sample_valid && next_phase_q >= period_samples - 16'd1);
+  assign swap = waiting_q && !running_q && sequencer_enable && !search_busy && !boundary_near;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
