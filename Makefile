@@ -12,7 +12,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES PLANNED_CELL_AREA
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff clock_report clock_levels clock_report_bad gate_hold gate_hold_bad check_floorplan scan_shift xcheck lockstep gating_bench ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff clock_report clock_levels clock_report_bad gate_hold gate_hold_bad check_floorplan scan_shift xcheck lockstep gating_bench plan_start_bench ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
 all: place
 
 # a stamp file is rewritten only when the hash of what it covers changes, so stages follow content and not dates
@@ -160,6 +160,11 @@ xcheck:
 # the gating bench on the RTL, and on each mutant in tests/cases/gating_mutants, which it must catch
 gating_bench:
 	scripts/gating_bench.sh
+
+# the plan-start bench four-state on the RTL, and on the sequencer whose swap ignores the boundary, which it must catch
+plan_start_bench:
+	scripts/bench_mutants.sh "plan start bench" rocs_plan_start_tb tests/cases/plan_start_mutants build/plan_start_bench \
+	    tests/rocs_plan_start_tb.sv tb/rocs_tb_uplink_receiver.sv
 
 # BIST_STATUS polled to the end of a run with the pass bit's synchronizer resolving late, and the TAP capturing each synchronizer directly must fail
 .PHONY: bist_status

@@ -446,7 +446,11 @@ already reached gives a boundary at once. The periods of a plan follow each othe
 back. When all have elapsed, the next completed plan starts at the boundary after the one
 that ends the last period, so one empty period separates two plans. While
 CONTROL.sequencer_enable is clear, a completed plan waits, and it starts at the first period
-boundary after the bit is set. While a completed plan waits, no plan memory is free to fill.
+boundary after the bit is set. A plan completed or enabled from the cycle in which the last
+sample before a boundary reaches the sequencer until the boundary sample has reached it starts
+at the boundary after that one, since its first entry is read in the 5 cycles after it is
+taken and samples reach the sequencer 4 to 6 cycles apart (with PERIOD 1 every sample is a
+boundary, and no plan starts). While a completed plan waits, no plan memory is free to fill.
 Clearing the bit lets the running plan finish, and no further plan starts until it is set
 again.
 

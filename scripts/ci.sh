@@ -38,6 +38,7 @@ step "sign-off lock, design, bench, coverage and mutants" signoff_step build/ci_
 step "packer lockstep against its previous version" make lockstep
 step "gating bench and its mutants" make gating_bench
 step "BIST status polled with a late synchronizer" make bist_status
+step "plan-start bench and its mutant" make plan_start_bench
 step "flow through placement" make place
 step "floorplan and scan targets" make check_floorplan
 step "sign-off early on the placed database" signoff_step build/ci_early --early build/rocs_chip/place.odb

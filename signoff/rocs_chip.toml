@@ -99,6 +99,14 @@ top = "rocs_confidence_tb"
 files = ["tests/rocs_confidence_tb.sv"]
 plusargs = ["+test=confidence"]
 
+# the first interrogation of a plan against the capture of its slot sample, with the enabling WRITE
+# and the completion of a plan stepped one core cycle at a time across a boundary, with adc_clk at
+# one fifth of clk and 200 ppm slower
+[[extra_bench]]
+top = "rocs_plan_start_tb"
+files = ["tests/rocs_plan_start_tb.sv", "tb/rocs_tb_uplink_receiver.sv"]
+plusargs = ["+test=plan_start", "+test=plan_start +adc_ppm=-200"]
+
 # scan flops, the scan-enable net and the chain links are added by the flow
 [[inserted]]
 hold = { test_mode = 0 }
