@@ -244,6 +244,23 @@ Known weaknesses:
   cell, `address_arrival` inverted in the uplink address gate's enable) pass it. The
   decoder's held-off record write, a survivor of release 1.1, is not among the gated
   design's survivors.
+- The sequencer keeps a plan from being taken in from the cycle in which the last sample
+  before a boundary reaches it, one sample earlier than the first entry's read needs when
+  samples come 5 cycles apart, because they come 4 cycles apart at some boundaries. The
+  plan-start bench runs `adc_clk` at one fifth of `clk` and 200 ppm slower, and never puts a
+  4-cycle spacing at a stepped boundary, so that case rests on reasoning on the RTL: holding
+  the plan only once the last sample has arrived passes every step of the bench. A PERIOD
+  write that brings a boundary within 5 cycles of a plan being taken in can still open the
+  plan's first period before its first entry is read; the interface specification forbids
+  no such write, and no bench makes one.
+- Mutant 107 of sign-off's control draw (`generation_q` of the sequencer stuck at 1) survives
+  since the plan-start mend: that register discards plan reads that are in flight when a
+  boundary comes, and with the mend the only such read is the next entry's, fetched by an
+  interrogation whose slot sample reaches the sequencer 4 cycles before a boundary of a
+  period that a PERIOD write ended early. A sweep of such PERIOD writes across the start of
+  an interrogation at 200 and 500 ppm fast (not committed) never put the boundary there, and
+  the mutant passed it. The locked bench alone now catches 17 of 20 of the control draw
+  (85%, against 90% before the mend; the bar is 70%).
 - A second reply is found during an earlier one only when the earlier one's video lies below
   THRESHOLD, so the bench raises THRESHOLD in steps to keep every decoder busy.
 - The workload's IR maps rest on register activity from the RTL bench, propagated by the
@@ -293,7 +310,8 @@ about 20 minutes on an idle machine):
 It runs the model's tests, `signoff run signoff/rocs_chip.toml --only lock,design,bench,coverage,mutants`,
 the packer's lockstep against its previous version with its planted faults (`make lockstep`),
 the gating bench with its two mutants (`make gating_bench`), the BIST status poll with a late
-synchronizer (`make bist_status`), the flow through placement
+synchronizer (`make bist_status`), the plan-start bench four-state with the sequencer before
+its mend (`make plan_start_bench`), the flow through placement
 (`make place`), the floorplan check and `signoff run --early` on the placed database, and
 ends with a count of passed and failed steps; any failed step fails it.
 
@@ -310,6 +328,7 @@ ends with a count of passed and failed steps; any failed step fails it.
 | `make gate_hold` | the worst fast-corner hold into the registers below each clock gate of clk and of hin_clk, in func, shift and bist, against 0.05 ns; `make gate_hold_bad` must fail |
 | `make lockstep` | the packer beside its version before the stage-6 change, on random seeds and with planted faults that must show at the ports |
 | `make gating_bench` | the gating bench on the RTL (scan enable opens every gate, the uplink carries the address that arrived with its target), and each mutant in `tests/cases/gating_mutants` must fail it |
+| `make plan_start_bench` | the plan-start bench in Icarus on the RTL, and on the sequencer before its plan-start mend (`tests/cases/plan_start_mutants`), which must fail it |
 | `make bist_status` | BIST_STATUS polled on every tck edge around the end of a run while the pass bit's synchronizer resolves a cycle late, which must never show done without pass; the TAP patched to capture each synchronizer directly must fail |
 | `make clock_levels` | the clk tree's cells by level and kind, with their loads, arrivals and slews, and the balance buffers in each sink's path |
 | `make scan_shift` | a pattern through every scan chain of the final netlist; a cut chain must fail |
