@@ -12,9 +12,10 @@ the run whose layout it was taken from.
 
 Every measured figure here names the run that produced it. Run full-12 built release 1.2
 (commit c8dd725) with the whole sign-off and the project's own checks and ended SIGNOFF
-PASS, with every own check passing. Run full-13 built commit 4180f56, main since release
-1.2, in the same way and with the same outcome; the static drop figures and maps below and
-the Pinout and Pin timing documents are from it. The run records list the figures and the
+PASS, with every own check passing. Run full-14 built main at commit 27c55f3 (the RTL of
+23336c6, whose sequencer mend changes the layout) in the same way and with the same
+outcome; the power table, the static drop figures and maps below and the Pinout and Pin
+timing documents are from it. The run records list the figures and the
 checks that ran.
 
 Clocks
@@ -301,35 +302,34 @@ estimate from the activity of the run ``workload``.
    :widths: 60 20 20
 
    * - Power
-     - Run full-12
+     - Run full-14
      - Share
    * - power virus, total
-     - 83.7 mW
+     - 84.3 mW
      - 100%
    * - memories
      - 52.6 mW
-     - 63%
+     - 62%
    * - clock network
-     - 15.5 mW
-     - 18%
+     - 16.0 mW
+     - 19%
    * - pads
      - 9.7 mW
      - 12%
    * - sequential cells
-     - 5.1 mW
+     - 5.2 mW
      - 6%
    * - combinational cells
      - 0.8 mW
      - 1%
    * - sustained workload, core only (estimate)
-     - 43.8 mW
+     - 44.4 mW
      -
 
-Run full-13 read 83.6 mW (83.578 mW) in total at the power virus; its share by group is not
-recorded, so the table gives run full-12's. Most registers are clocked through gates (the
-specification's section Clock gating), so the flip-flops and the clock network draw 20.6 mW
-at the power virus in run full-12, against 55.6 mW in release 1.1 (run full-9). The pads'
-9.7 mW are mostly the forwarded ``hout_clk`` driving 5 pF at 100 MHz.
+Most registers are clocked through gates (the specification's section Clock gating), so the
+flip-flops and the clock network draw 21.2 mW at the power virus in run full-14, against
+55.6 mW in release 1.1 (run full-9). The pads' 9.7 mW are mostly the forwarded ``hout_clk``
+driving 5 pF at 100 MHz.
 
 The core grid is fed from the five VDD and five VSS pads alone. The limit is 2% static drop
 per rail at 1.25 times the power-virus power. Drop is linear in current, so that is 1.6%
@@ -342,48 +342,49 @@ analysed, and the pads' own current is left out.
 
    * - Static drop
      - Limit
-     - VDD, run full-13
-     - VSS, run full-13
-   * - power virus, sign-off (83.6 mW)
+     - VDD, run full-14
+     - VSS, run full-14
+   * - power virus, sign-off (84.3 mW)
      - 1.6%
-     - 0.39% (4.69 mV)
-     - 0.43% (5.20 mV)
+     - 0.44% (5.32 mV)
+     - 0.57% (6.84 mV)
    * - power virus at 1.25 times its power, scaled from sign-off's pin voltages
      - 2%
-     - 0.489% (5.87 mV)
-     - 0.542% (6.50 mV)
-   * - sustained workload at 1.25 times its power (estimate, 43.8 mW)
+     - 0.554% (6.65 mV)
+     - 0.713% (8.55 mV)
+   * - sustained workload at 1.25 times its power (estimate, 44.4 mW)
      - 2%
-     - 0.364% (4.37 mV)
-     - 0.446% (5.35 mV)
+     - 0.476% (5.72 mV)
+     - 0.613% (7.35 mV)
 
-In run full-13, at 1.25 times the power virus, the worst VDD point lies at the west end of
-the lower edge of the lower target-file memory (``u_target_lo``), at (1444.3, 1217.2) um
-(5.87 mV, 0.489%), and the worst VSS point further east along the same edge, at (1692.2,
-1183.1) um (6.50 mV, 0.542%), as the maps mark them. The worst
-drops in the decoder bank and at the stages of the clock trunk and tap, which ``make
-ir_hotspots`` reports, are not recorded for this run; in run full-12 they were at most
-0.518% (VDD) and 0.363% (VSS) in the decoders' own cells and 0.416% at the clock stages.
+In run full-14, at 1.25 times the power virus, the worst VDD point lies below the east end
+of the delay line, at (912.2, 1231.8) um, on the pin of the clock buffer
+``clkbuf_6_19_0_clock_tap_net`` (6.65 mV, 0.554%), and the worst VSS point along the lower
+edge of the lower target-file memory (``u_target_lo``), at (1795.2, 1183.1) um (8.55 mV,
+0.713%), as the maps mark them. ``make ir_hotspots`` on the same run gives at most 0.410%
+(VDD) and 0.367% (VSS) in the decoders' own cells, 0.431% (VDD) and 0.386% (VSS) at the
+stages of the clock trunk and tap, and 0.539% (VDD) and 0.708% (VSS) in the packer's own
+cells.
 
 .. figure:: ir_power_virus_VDD.png
    :width: 48%
 
-   Static drop on VDD at 1.25 times the power-virus power, run full-13
+   Static drop on VDD at 1.25 times the power-virus power, run full-14
 
 .. figure:: ir_power_virus_VSS.png
    :width: 48%
 
-   Static drop on VSS at 1.25 times the power-virus power, run full-13
+   Static drop on VSS at 1.25 times the power-virus power, run full-14
 
 .. figure:: ir_workload_VDD.png
    :width: 48%
 
-   Static drop on VDD at 1.25 times the sustained workload's power, run full-13 (estimate)
+   Static drop on VDD at 1.25 times the sustained workload's power, run full-14 (estimate)
 
 .. figure:: ir_workload_VSS.png
    :width: 48%
 
-   Static drop on VSS at 1.25 times the sustained workload's power, run full-13 (estimate)
+   Static drop on VSS at 1.25 times the sustained workload's power, run full-14 (estimate)
 
 Pin timing
 ----------

@@ -306,6 +306,16 @@ without the SRAMs. A dash means the stage was not reached.
      - 0
      - -
      - -
+   * - full-14
+     - 23336c6 (layout), 27c55f3 (sign-off)
+     - whole flow of the plan-start mend of the sequencer from a clean clone, then ``make
+       signoff`` with the plan-start bench in sign-off; SIGNOFF PASS
+     - +0.715
+     - 0
+     - +0.096
+     - 0
+     - 0 (router); 0 deck markers
+     - 1.124
 
 Records:
 
@@ -339,5 +349,7 @@ Records:
 - ``full-13.rst``: the five RTL mends of 4180f56, signed off
 - ``rebuild-13.rst``: 4180f56 rebuilt for full-13's lost figures, not repeatable after
   detailed routing and stopped
+- ``full-14.rst``: the plan-start mend of the sequencer (23336c6), laid out again and
+  signed off
 - ``gate-hold.rst``: the hold below each clock gate of clk and hin_clk on run full-12's
   final database

@@ -19,8 +19,11 @@ packets and reports in [doc/interface.rst](doc/interface.rst), and the review of
 
 ## Main since release 1.2
 
-Commit 4180f56 mends five faults of release 1.2's RTL, so the layout of release 1.2 no longer
-matches main:
+Main's layout is run full-14's ([runs/full-14.rst](runs/full-14.rst)): commit 23336c6 laid out
+from synthesis and signed off at 27c55f3 with SIGNOFF PASS. Two RTL changes separate main
+from release 1.2, so the layout of release 1.2 no longer matches it.
+
+Commit 4180f56 mends five faults of release 1.2's RTL:
 
 - The uplink's AP field now folds the uplink address sequence of ICAO Annex 10, Volume IV,
   3.1.2.3.3.2 (the upper 24 bits of the address times the generator) where release 1.2 folded
@@ -41,32 +44,50 @@ sign-off), and `make bist_status` (in CI). CI passed at 4180f56 (8 of 8 steps, 2
 
 Run full-13 ([runs/full-13.rst](runs/full-13.rst)) built 4180f56 with `make signoff` from a
 clean clone into an empty build folder on 8 threads. Verdict: SIGNOFF PASS (29 checks
-passed, the rest not applicable). The own checks that ran on its final database while
-sign-off ran passed (clock report, gate hold, floorplan, scan shift, tree by level), and
-`make signoff` ended with exit status 0, every own check passing and every bad case refused.
-The layout picture, the drop maps (at 1.25 times: 0.489% VDD and 0.542% VSS at the power
-virus, 0.364% and 0.446% for the workload's own estimate), the pin timing (`make pin_timing
-RUN=full-13 COMMIT=4180f56`) and the pinout are run full-13's.
+passed, the rest not applicable), and `make signoff` ended with exit status 0, every own
+check passing and every bad case refused.
 
-The commits after 4180f56 change only documents, run records and pictures. The interface
+After 4180f56, commits 356d818 and 5a30482 change only documents: the interface
 specification states when the packer takes a candidate in for its decision and what a period
 close does to it, how the latency from a slot sample grows for interrogations in consecutive
 slots when `adc_clk` is faster than one fifth of `clk`, that the functional logic is
-undefined after a BIST run in test mode, and the rules for BIST_CONTROL start and abort. The
-host output window there and the static drop figures in the integration notes are run
-full-13's. CI passed at 356d818 (8 of 8 steps, 1,161 s).
+undefined after a BIST run in test mode, and the rules for BIST_CONTROL start and abort.
 
-| Figure | Target | Release 1.2 (run full-12) | Main at 4180f56 (run full-13) |
-|---|---|---|---|
-| setup, slow corner, func and bist | at least +0.2 ns | +0.418 ns | +0.784 ns |
-| hold, every mode and corner | at least +0.05 ns | +0.075 ns | +0.083 ns |
-| hold below the clock gates (own script) | at least +0.05 ns | +0.075 ns (clk), +0.113 ns (hin_clk) | +0.100 ns (clk), +0.103 ns (hin_clk) |
-| power at the power virus | at most 102 mW | 83.734 mW | 83.578 mW |
-| static IR at the power virus, VDD and VSS (sign-off) | 1.151% per rail at 1.25 times | 0.512%, 0.444% | 0.39%, 0.43% |
-| skew of clk (own script) | no worse than 0.578 ns | 0.467 ns | 0.437 ns |
-| insertion delay of clk (own script) | no worse than 3.190 ns | 2.996 ns | 2.844 ns |
-| synthesis cells (sign-off) | | 46,351 | 46,341 |
-| mutants caught, all and control (locked bench alone) | 85% and 70% | 86.7%, 90.0% | 86.7%, 90.0% |
+Commit 23336c6 mends the sequencer: a plan taken in during the last cycles before a period
+boundary reached it opened its first period before its first entry had been read ahead, and
+its first interrogation started one `tx_clk` period late, 184 to 220 ns (plan-start bench) after the capture of
+the boundary sample instead of 130 to 180 ns. The sequencer now takes no plan in from the
+cycle in which the last sample before a boundary reaches it until the boundary sample has
+arrived, so such a plan starts at the boundary after (the interface specification, Plans,
+periods and uplinks). The plan-start bench (`tests/rocs_plan_start_tb.sv`, an extra bench in
+sign-off, and `make plan_start_bench` in CI) steps the WRITE that sets sequencer_enable, and
+the completion of a plan, one core cycle at a time across a boundary and checks each first
+interrogation against the capture of its slot sample; it fails 8 of 36 steps on the
+sequencer before the mend and passes on 23336c6. Commit 45a3af2 adds the bench, 27c55f3 the
+README's weaknesses, and CI passed at 45a3af2 (9 of 9 steps, 1,740 s).
+
+Run full-14 ([runs/full-14.rst](runs/full-14.rst)) built 23336c6 with `make gds` from a clean
+clone into an empty build folder on 8 threads; the clone was then brought to 27c55f3, which
+changes no input of a flow stage, and `make signoff RUN_NAME=full-14` ran on that database.
+Verdict: SIGNOFF PASS (29 checks passed, the rest not applicable), and every own check
+passed with every bad case refused. The layout picture, the drop maps (at 1.25 times: 0.554%
+VDD and 0.713% VSS at the power virus, 0.476% and 0.613% for the workload's own estimate),
+the pin timing (`make pin_timing RUN=full-14 COMMIT=27c55f3`), the pinout, the host output
+window of the interface specification and the power and drop figures of the integration
+notes are run full-14's. No metal ECO of an earlier layout was made for the mend, so no ECO
+script or patch is kept for it.
+
+| Figure | Target | Release 1.2 (run full-12) | 4180f56 (run full-13) | Main, 23336c6 layout at 27c55f3 (run full-14) |
+|---|---|---|---|---|
+| setup, slow corner, func and bist | at least +0.2 ns | +0.418 ns | +0.784 ns | +0.715 ns |
+| hold, every mode and corner | at least +0.05 ns | +0.075 ns | +0.083 ns | +0.096 ns |
+| hold below the clock gates (own script) | at least +0.05 ns | +0.075 ns (clk), +0.113 ns (hin_clk) | +0.100 ns (clk), +0.103 ns (hin_clk) | +0.101 ns (clk), +0.107 ns (hin_clk) |
+| power at the power virus | at most 102 mW | 83.734 mW | 83.578 mW | 84.344 mW |
+| static IR at the power virus, VDD and VSS (sign-off) | 1.151% per rail at 1.25 times | 0.512%, 0.444% | 0.39%, 0.43% | 0.44%, 0.57% (0.554%, 0.713% at 1.25 times) |
+| skew of clk (own script) | no worse than 0.578 ns | 0.467 ns | 0.437 ns | 0.547 ns |
+| insertion delay of clk (own script) | no worse than 3.190 ns | 2.996 ns | 2.844 ns | 3.005 ns |
+| synthesis cells (sign-off) | | 46,351 | 46,341 | 46,493 |
+| mutants caught, all and control (locked bench alone) | 85% and 70% | 86.7%, 90.0% | 86.7%, 90.0% | 86.7%, 85.0% |
 
 ## Release 1.2
 
@@ -220,9 +241,14 @@ mutants, LVS, DRC and goals. The project's own checks passed on the same run: cl
 refused. Every target of release 1.2 is met on that run (table above). `signoff/pending` is
 empty.
 
-Closed on run full-13 (main at 4180f56) by sign-off with SIGNOFF PASS, the same 29 checks. Nothing is open for release 1.2. Its skew and insertion delay meet their targets (release
-1.1's requirements quote 0.578 and 3.190 ns), but are 0.027 and 0.018 ns worse than run
-full-9's own figures.
+Closed on run full-13 (4180f56) by sign-off with SIGNOFF PASS, the same 29 checks. Closed on
+run full-14 (main: the layout of 23336c6, signed off at 27c55f3) by sign-off with SIGNOFF
+PASS, the same 29 checks, the plan-start bench among the extra benches, and every own check
+passing. Nothing is open for release 1.2, and `signoff/pending` is empty. Run full-14's
+skew (0.547 ns) and insertion delay (3.005 ns) meet their targets (release 1.1's requirements
+quote 0.578 and 3.190 ns) with less room than run full-13's (0.437 and 2.844 ns): its tree
+has 1,212 balance buffers against 601, from the same scripts on a netlist 152 cells larger,
+and the cause was not traced.
 
 Known weaknesses:
 - The TAP shows BIST done only when two successive `tck` samples of the status agree. A
@@ -291,7 +317,7 @@ Known weaknesses:
   ([runs/rebuild-13.rst](runs/rebuild-13.rst)) matched full-13 through global route and read
   setup +0.800 ns before the ECO where full-13 read +0.787 ns, so a lost database can't be
   recovered by building again: full-13's power share by group and its hot-spot region
-  figures are not recorded.
+  figures are not recorded (run full-14's are, in its record and the integration notes).
 - The pin timing document takes, for each input, only the endpoints whose worst path starts
   at the pin, so a path from a pin that is not the worst into its register is not shown.
 
@@ -302,8 +328,8 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 
 and numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with the flow platform in
 `$FLOW_HOME/platforms/ihp-sg13g2`.
 
-Test command (what CI runs; 1,068 s with `CI_THREADS=4` at c8dd725 beside a whole run,
-about 20 minutes on an idle machine):
+Test command (what CI runs; 1,740 s with `CI_THREADS=4` at 45a3af2, beside a flow run on
+8 threads):
 
     bash scripts/ci.sh
 
@@ -340,7 +366,7 @@ ends with a count of passed and failed steps; any failed step fails it.
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 | `python3 model/screen_bound.py` | the in-beam bound for the screen goal |
 
-The layout picture is run full-13's. The drop maps of run full-13 are in [doc/](doc/): `ir_power_virus_VDD.png`,
+The layout picture is run full-14's. The drop maps of run full-14 are in [doc/](doc/): `ir_power_virus_VDD.png`,
 `ir_power_virus_VSS.png` (sign-off's pin voltages at 1.25 times power-virus power) and
 `ir_workload_VDD.png`, `ir_workload_VSS.png` (own analysis of the workload, an estimate),
 each with its scale in mV, its power and the worst point marked.
