@@ -12,7 +12,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES PLANNED_CELL_AREA
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff clock_report clock_levels clock_report_bad gate_hold gate_hold_bad check_floorplan scan_shift xcheck lockstep gating_bench plan_start_bench ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff antenna_gds antenna_gds_cases clock_report clock_levels clock_report_bad gate_hold gate_hold_bad check_floorplan scan_shift xcheck lockstep gating_bench plan_start_bench ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
 all: place
 
 # a stamp file is rewritten only when the hash of what it covers changes, so stages follow content and not dates
@@ -112,6 +112,28 @@ $(BUILD)/final.gds: $(call stamps,flow/gds.py flow/fill.py flow/metal_fill.py $(
 	$(call run_stage,metal_fill,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd no_activ -rd output_file=$(BUILD)/kit_fill.gds $(BUILD)/front_fill.gds)
 	$(call run_stage,metal_topup,klayout -zz -r flow/metal_fill.py -rd input=$(BUILD)/kit_fill.gds -rd output=$(BUILD)/final.gds -rd top_name=rocs_chip)
 
+# antenna check of the whole GDS, the SRAMs' and pads' insides included, with a diffusion counted only from the level whose metal joins it
+ANTENNA_THREADS ?= 4
+antenna_gds: $(BUILD)/final.gds
+	python3 scripts/antenna_gds.py --gds $(BUILD)/final.gds --top rocs_chip --out $(BUILD)/reports/antenna_gds --threads $(ANTENNA_THREADS)
+
+# the same check on its test layouts: the one with a diode on Metal1 must pass, and the one with no diode and
+# the one whose diode joins only on Metal5 must both fail at Metal4
+ANTENNA_CASES := build/antenna_gds_cases
+antenna_gds_cases:
+	@mkdir -p $(ANTENNA_CASES)
+	python3 tests/cases/antenna_gds/make_case.py good $(ANTENNA_CASES)/good.gds
+	python3 tests/cases/antenna_gds/make_case.py bad $(ANTENNA_CASES)/bad.gds
+	python3 scripts/antenna_gds.py --gds $(ANTENNA_CASES)/good.gds --top antenna_case --out $(ANTENNA_CASES)/good --threads 2
+	@if python3 scripts/antenna_gds.py --gds $(ANTENNA_CASES)/bad.gds --top antenna_case --out $(ANTENNA_CASES)/bad \
+	    --threads 2 > $(ANTENNA_CASES)/bad.log 2>&1; then \
+	    cat $(ANTENNA_CASES)/bad.log; echo "antenna_gds accepted the layout without a low diode"; exit 1; \
+	fi
+	@cat $(ANTENNA_CASES)/bad.log
+	@test "$$(grep -c '^Ant.b_Metal4: gate' $(ANTENNA_CASES)/bad.log)" -eq 2 && grep -q '^FAIL: 2 gates' $(ANTENNA_CASES)/bad.log \
+	    || { echo "antenna_gds did not fail both gates of the bad layout at Metal4"; exit 1; }
+	@echo "both gates of the bad layout refused at Metal4, as they must be"
+
 # insertion delay and skew of clk against the specification's limits
 clock_report: $(BUILD)/final.odb
 	$(OPENROAD) scripts/clock_report.tcl
@@ -192,6 +214,8 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory ir_map || failed=1; \
 	$(MAKE) --no-print-directory ir_workload || failed=1; \
 	$(MAKE) --no-print-directory ir_power_virus_own || failed=1; \
+	$(MAKE) --no-print-directory antenna_gds_cases || failed=1; \
+	$(MAKE) --no-print-directory antenna_gds || failed=1; \
 	exit $$failed
 
 # the run that built the database, named on the maps and in the hot-spot report

@@ -39,6 +39,7 @@ step "packer lockstep against its previous version" make lockstep
 step "gating bench and its mutants" make gating_bench
 step "BIST status polled with a late synchronizer" make bist_status
 step "plan-start bench and its mutant" make plan_start_bench
+step "GDS antenna check on its test layouts" make antenna_gds_cases
 step "flow through placement" make place
 step "floorplan and scan targets" make check_floorplan
 step "sign-off early on the placed database" signoff_step build/ci_early --early build/rocs_chip/place.odb
