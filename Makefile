@@ -12,7 +12,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES PLANNED_CELL_AREA
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff antenna_gds antenna_gds_cases clock_report clock_levels clock_report_bad gate_hold gate_hold_bad check_floorplan scan_shift xcheck lockstep gating_bench plan_start_bench ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff antenna_gds antenna_gds_cases macro_diodes macro_diodes_bad clock_report clock_levels clock_report_bad gate_hold gate_hold_bad check_floorplan scan_shift xcheck lockstep gating_bench plan_start_bench ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
 all: place
 
 # a stamp file is rewritten only when the hash of what it covers changes, so stages follow content and not dates
@@ -73,12 +73,12 @@ $(BUILD)/cts.odb: $(call stamps,flow/setup.tcl flow/cts.tcl $(CONSTRAINTS) $(BUI
 
 # route.odb comes with grt.odb, the database at global route
 route: $(BUILD)/route.odb
-$(BUILD)/route.odb: $(call stamps,flow/setup.tcl flow/route.tcl $(CONSTRAINTS) $(BUILD)/cts.odb)
+$(BUILD)/route.odb: $(call stamps,flow/setup.tcl flow/route.tcl flow/macro_diodes.tcl $(CONSTRAINTS) $(BUILD)/cts.odb)
 	$(call run_stage,route,$(OPENROAD) flow/route.tcl)
 
 # repair on the routed and extracted database, then incremental routing
 eco: $(BUILD)/eco.odb
-$(BUILD)/eco.odb: $(call stamps,flow/setup.tcl flow/eco.tcl $(CONSTRAINTS) $(BUILD)/route.odb)
+$(BUILD)/eco.odb: $(call stamps,flow/setup.tcl flow/eco.tcl flow/macro_diodes.tcl $(CONSTRAINTS) $(BUILD)/route.odb)
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
 # final.odb comes with final.def, which the GDS is streamed from
@@ -116,6 +116,20 @@ $(BUILD)/final.gds: $(call stamps,flow/gds.py flow/fill.py flow/metal_fill.py $(
 ANTENNA_THREADS ?= 4
 antenna_gds: $(BUILD)/final.gds
 	python3 scripts/antenna_gds.py --gds $(BUILD)/final.gds --top rocs_chip --out $(BUILD)/reports/antenna_gds --threads $(ANTENNA_THREADS)
+
+# an antenna diode on the net of each SRAM input pin and of each gate that an SRAM output drives, within the flow's reach
+macro_diodes: $(BUILD)/final.odb
+	$(OPENROAD) scripts/macro_diodes.tcl
+
+# limits of 0.1 um, closer than any diode can stand to an SRAM pin, must fail the script
+macro_diodes_bad: $(BUILD)/final.odb
+	@mkdir -p $(BUILD)/logs
+	@if MACRO_DIODES_PIN_LIMIT=0.1 MACRO_DIODES_GATE_LIMIT=0.1 MACRO_DIODES_REPORT=$(BUILD)/reports/macro_diodes_bad.txt \
+	    $(OPENROAD) scripts/macro_diodes.tcl > $(BUILD)/logs/macro_diodes_bad.log 2>&1; then \
+	    echo "macro_diodes accepted limits of 0.1 um"; exit 1; \
+	else \
+	    tail -1 $(BUILD)/reports/macro_diodes_bad.txt; echo "limits below the measured distances refused as they must be"; \
+	fi
 
 # the same check on its test layouts: the one with a diode on Metal1 must pass, and the one with no diode and
 # the one whose diode joins only on Metal5 must both fail at Metal4
@@ -214,6 +228,8 @@ signoff: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory ir_map || failed=1; \
 	$(MAKE) --no-print-directory ir_workload || failed=1; \
 	$(MAKE) --no-print-directory ir_power_virus_own || failed=1; \
+	$(MAKE) --no-print-directory macro_diodes || failed=1; \
+	$(MAKE) --no-print-directory macro_diodes_bad || failed=1; \
 	$(MAKE) --no-print-directory antenna_gds_cases || failed=1; \
 	$(MAKE) --no-print-directory antenna_gds || failed=1; \
 	exit $$failed

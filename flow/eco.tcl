@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/macro_diodes.tcl
 load_stage route {slow fast}
 set_layer_settings
 set_dont_use $dont_use_cells
@@ -145,6 +146,9 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
 
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
     repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_buffer_removal -skip_gate_cloning
+
+    # antenna diodes for the SRAM pins and the gates that the repair left without one beside them (flow/macro_diodes.tcl)
+    place_macro_diodes $antenna_diode $macro_diode_pin_reach $macro_diode_gate_reach $report_dir/eco_macro_diodes_$eco_round.txt
 
     # new and resized cells into free sites
     # every cell that the repair left alone is locked, so the legalizer moves only the new and resized ones

@@ -20,8 +20,17 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/congestion_repair.rpt
+
+# antenna diodes at the SRAMs (flow/macro_diodes.tcl), on the nets as the repair left them and before any detailed wire
+source flow/macro_diodes.tcl
+global_route -start_incremental
+place_macro_diodes $antenna_diode $macro_diode_pin_reach $macro_diode_gate_reach $report_dir/macro_diodes.txt
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $report_dir/congestion_diodes.rpt
 estimate_parasitics -global_routing
-report_slack $report_dir/timing_grt_repair.txt "func mode after repair at global route, global route parasitics"
+report_slack $report_dir/timing_grt_repair.txt "func mode after repair at global route and the SRAMs' antenna diodes, global route parasitics"
 save_stage grt
 
 # antennas
