@@ -118,8 +118,12 @@ $(BUILD)/final.gds: $(call stamps,flow/gds.py flow/fill.py flow/metal_fill.py $(
 	$(call run_stage,metal_topup,klayout -zz -r flow/metal_fill.py -rd input=$(BUILD)/kit_fill.gds -rd output=$(BUILD)/final.gds -rd top_name=rocs_chip)
 
 # antenna check of the whole GDS, the SRAMs' and pads' insides included, with a diffusion counted only from the level whose metal joins it
+# it takes over half an hour, so a passing result stands until the GDS or the script changes in content
 ANTENNA_THREADS ?= 4
-antenna_gds: $(BUILD)/final.gds
+antenna_gds: $(BUILD)/reports/antenna_gds/antenna_gds.txt
+	@tail -1 $<
+	@grep -q '^PASS' $<
+$(BUILD)/reports/antenna_gds/antenna_gds.txt: $(call stamps,scripts/antenna_gds.py $(BUILD)/final.gds)
 	python3 scripts/antenna_gds.py --gds $(BUILD)/final.gds --top rocs_chip --out $(BUILD)/reports/antenna_gds --threads $(ANTENNA_THREADS)
 
 # an antenna diode on the net of each SRAM input pin and of each gate that an SRAM output drives, within the flow's reach
