@@ -316,6 +316,26 @@ without the SRAMs. A dash means the stage was not reached.
      - 0
      - 0 (router); 0 deck markers
      - 1.124
+   * - full-15
+     - 43af697
+     - route and later stages with the SRAMs' antenna diodes, then ``make signoff`` stopped
+       after sign-off; SIGNOFF PASS, GDS antenna check 1 pin over the limit (209.4 on Metal4)
+     - +0.462
+     - 0
+     - +0.100
+     - 0
+     - 0 (router); 0 deck markers
+     - 1.139
+   * - full-16
+     - 815f48d (layout), ee5a461 (own checks)
+     - full-15's ECO database through the antenna ECO stage, final and GDS, then ``make
+       signoff``; SIGNOFF PASS, GDS antenna check clean
+     - +0.462
+     - 0
+     - +0.100
+     - 0
+     - 0 (router); 0 deck markers
+     - 1.139
 
 Records:
 
@@ -351,5 +371,8 @@ Records:
   detailed routing and stopped
 - ``full-14.rst``: the plan-start mend of the sequencer (23336c6), laid out again and
   signed off
+- ``full-15.rst``: antenna diodes beside the SRAMs' pins and the GDS antenna check, signed
+  off with one SRAM pin left over the antenna limit
+- ``full-16.rst``: the antenna ECO stage on full-15's routed database
 - ``gate-hold.rst``: the hold below each clock gate of clk and hin_clk on run full-12's
   final database

@@ -19,9 +19,10 @@ packets and reports in [doc/interface.rst](doc/interface.rst), and the review of
 
 ## Main since release 1.2
 
-Main's layout is run full-14's ([runs/full-14.rst](runs/full-14.rst)): commit 23336c6 laid out
-from synthesis and signed off at 27c55f3 with SIGNOFF PASS. Two RTL changes separate main
-from release 1.2, so the layout of release 1.2 no longer matches it.
+Main's layout is run full-16's ([runs/full-16.rst](runs/full-16.rst)): the RTL of 23336c6,
+laid out with the antenna diodes of 43af697 (run full-15) and taken through the antenna ECO
+stage of 815f48d, signed off with SIGNOFF PASS (the own checks at ee5a461). Two RTL changes separate main from release
+1.2, so the layout of release 1.2 no longer matches it.
 
 Commit 4180f56 mends five faults of release 1.2's RTL:
 
@@ -70,24 +71,55 @@ Run full-14 ([runs/full-14.rst](runs/full-14.rst)) built 23336c6 with `make gds`
 clone into an empty build folder on 8 threads; the clone was then brought to 27c55f3, which
 changes no input of a flow stage, and `make signoff RUN_NAME=full-14` ran on that database.
 Verdict: SIGNOFF PASS (29 checks passed, the rest not applicable), and every own check
-passed with every bad case refused. The layout picture, the drop maps (at 1.25 times: 0.554%
-VDD and 0.713% VSS at the power virus, 0.476% and 0.613% for the workload's own estimate),
-the pin timing (`make pin_timing RUN=full-14 COMMIT=27c55f3`), the pinout, the host output
-window of the interface specification and the power and drop figures of the integration
-notes are run full-14's. No metal ECO of an earlier layout was made for the mend, so no ECO
+passed with every bad case refused. The pin timing (`make pin_timing RUN=full-14
+COMMIT=27c55f3`), the pinout and the host output window of the interface specification are
+run full-14's; the layout picture, the drop maps (at 1.25 times: 0.561% VDD and 0.714% VSS
+at the power virus, 0.492% and 0.614% for the workload's own estimate) and the power and
+drop figures of the integration notes are run full-16's. No metal ECO of an earlier layout was made for the mend, so no ECO
 script or patch is kept for it.
 
-| Figure | Target | Release 1.2 (run full-12) | 4180f56 (run full-13) | Main, 23336c6 layout at 27c55f3 (run full-14) |
-|---|---|---|---|---|
-| setup, slow corner, func and bist | at least +0.2 ns | +0.418 ns | +0.784 ns | +0.715 ns |
-| hold, every mode and corner | at least +0.05 ns | +0.075 ns | +0.083 ns | +0.096 ns |
-| hold below the clock gates (own script) | at least +0.05 ns | +0.075 ns (clk), +0.113 ns (hin_clk) | +0.100 ns (clk), +0.103 ns (hin_clk) | +0.101 ns (clk), +0.107 ns (hin_clk) |
-| power at the power virus | at most 102 mW | 83.734 mW | 83.578 mW | 84.344 mW |
-| static IR at the power virus, VDD and VSS (sign-off) | 1.151% per rail at 1.25 times | 0.512%, 0.444% | 0.39%, 0.43% | 0.44%, 0.57% (0.554%, 0.713% at 1.25 times) |
-| skew of clk (own script) | no worse than 0.578 ns | 0.467 ns | 0.437 ns | 0.547 ns |
-| insertion delay of clk (own script) | no worse than 3.190 ns | 2.996 ns | 2.844 ns | 3.005 ns |
-| synthesis cells (sign-off) | | 46,351 | 46,341 | 46,493 |
-| mutants caught, all and control (locked bench alone) | 85% and 70% | 86.7%, 90.0% | 86.7%, 90.0% | 86.7%, 85.0% |
+Sign-off's antenna check runs `check_antennas` on the routed wires, which reads each SRAM
+and pad through its LEF abstract and leaves out the metal and gates inside it; and the kit's
+own antenna deck counts a gate as protected once any diffusion joins its net, through
+whatever metal. So run full-14's GDS broke the kit's cumulative antenna rule (limit 200) on
+two SRAM input nets that sign-off passed: `A_BIST_ADDR[6]` of reply buffer 2 (236 on
+Metal4) and `B_ADDR[0]` of the report queue (220 on Metal4). Three commits answer it:
+
+- d7710ae adds the GDS antenna check (`make antenna_gds`, in `make signoff`): the kit's
+  deck changed at run time so that a diode or driver protects a gate only from the level
+  whose metal joins it, run on the whole GDS with the SRAMs' and pads' insides, at the kit's
+  limits. Its test layouts (`make antenna_gds_cases`, in CI) must pass with a diode on
+  Metal1 and fail at Metal4 both without a diode and with one joined only through Metal5,
+  which the kit's own deck passes. It stands in for sign-off on this item, in a `tool:` row
+  of `signoff/pending`.
+- 43af697 puts an antenna diode beside each SRAM input pin and beside each gate that an
+  SRAM output drives, once the repair at global route has settled the nets and before
+  detailed routing, and again in each ECO round where a round left a pin or gate without
+  one (`flow/macro_diodes.tcl`; `make macro_diodes` checks the final database). Run full-15
+  ([runs/full-15.rst](runs/full-15.rst)) laid it out (2,554 diodes, then 43 in the ECO
+  rounds) and passed sign-off (setup +0.462 ns, hold +0.100 ns); its GDS antenna check
+  cleared both of run full-14's nets and failed one other: `B_ADDR[1]` of the report
+  queue, 209.4 on Metal4, whose route reached its diode only through Metal5 and which
+  `check_antennas` passed because it leaves out the SRAM's own Metal2.
+- 815f48d adds the antenna ECO stage (`make antenna_eco`, `flow/antenna_eco.tcl`): a diode
+  in the place of the decap cell nearest straight out from each SRAM pin that
+  `flow/antenna_eco.txt` lists, and the pin's net routed again. The list holds that one pin.
+  Run full-16 ([runs/full-16.rst](runs/full-16.rst)) took full-15's ECO database through it, the
+  final stage and the GDS: SIGNOFF PASS (29 checks; setup +0.462 ns, hold +0.100 ns), and the
+  GDS antenna check found no gate over the kit's limits (0 markers in 31 rule categories).
+
+| Figure | Target | Release 1.2 (run full-12) | 4180f56 (run full-13) | 23336c6 layout at 27c55f3 (run full-14) | Main, full-15 database through the antenna ECO (run full-16) |
+|---|---|---|---|---|---|
+| setup, slow corner, func and bist | at least +0.2 ns | +0.418 ns | +0.784 ns | +0.715 ns | +0.462 ns |
+| hold, every mode and corner | at least +0.05 ns | +0.075 ns | +0.083 ns | +0.096 ns | +0.100 ns |
+| hold below the clock gates (own script) | at least +0.05 ns | +0.075 ns (clk), +0.113 ns (hin_clk) | +0.100 ns (clk), +0.103 ns (hin_clk) | +0.101 ns (clk), +0.107 ns (hin_clk) | +0.100 ns (clk), +0.109 ns (hin_clk) |
+| power at the power virus | at most 102 mW | 83.734 mW | 83.578 mW | 84.344 mW | 84.384 mW |
+| static IR at the power virus, VDD and VSS (sign-off) | 1.151% per rail at 1.25 times | 0.512%, 0.444% | 0.39%, 0.43% | 0.44%, 0.57% (0.554%, 0.713% at 1.25 times) | 0.449%, 0.571% (0.561%, 0.714% at 1.25 times) |
+| skew of clk (own script) | no worse than 0.578 ns | 0.467 ns | 0.437 ns | 0.547 ns | 0.592 ns (miss, 0.014 ns over) |
+| insertion delay of clk (own script) | no worse than 3.190 ns | 2.996 ns | 2.844 ns | 3.005 ns | 3.044 ns |
+| synthesis cells (sign-off) | | 46,351 | 46,341 | 46,493 | 46,493 |
+| mutants caught, all and control (locked bench alone) | 85% and 70% | 86.7%, 90.0% | 86.7%, 90.0% | 86.7%, 85.0% | 86.7%, 85.0% |
+| SRAM pins over the antenna limit (GDS antenna check) | none | not run | not run | 2 (236 and 220 on Metal4) | 0 |
 
 ## Release 1.2
 
@@ -250,7 +282,47 @@ quote 0.578 and 3.190 ns) with less room than run full-13's (0.437 and 2.844 ns)
 has 1,212 balance buffers against 601, from the same scripts on a netlist 152 cells larger,
 and the cause was not traced.
 
+Closed on run full-15 (43af697) by sign-off with SIGNOFF PASS, the same 29 checks; its own
+checks after sign-off did not run (its record says why). Closed on run full-16 (main: full-15's database through the
+antenna ECO stage of 815f48d, own checks at ee5a461) by sign-off with SIGNOFF PASS, the same
+29 checks, and by the own checks with every bad case refused: hold below the clock gates,
+floorplan, scan shift, four-state check, IR maps, the SRAM diodes and the GDS antenna check
+with its test layouts. One target of the table is missed on run full-16: the skew of clk is
+0.592 ns against 0.578 ns (the requirements ask for 0.6 ns, which it meets). Its latest
+pins are the report queue's SRAM clock pins (3.044 ns at `B_CLK`, 3.022 ns at `A_CLK`,
+against 3.005 ns at `B_CLK` in run full-14), whose nets now carry an antenna diode each; by
+reasoning, not measured, the diode and its wire slow those leaves, and no change was made
+for it.
+
+Open: the kit's antenna rule inside and across the SRAMs and pads. Sign-off's antenna check
+passes it without seeing it, so it stands in `signoff/pending` as a `tool:` row, and the GDS
+antenna check (`make antenna_gds`) stands in: on run full-16 it finds no gate over the kit's limits. The row stays open
+until sign-off itself sees inside the macros.
+
 Known weaknesses:
+- The GDS antenna check takes over half an hour (2,081 s on 6 threads for run full-15), so it
+  runs in `make signoff` and not in CI; CI runs it on its test layouts only. It reports the
+  faulty gate's place, not its net: the net is found by the place and `check_antennas
+  -verbose`, whose ratios above Metal2 equal the check's.
+- `check_antennas` leaves out the metal inside an SRAM (the SRAM LEF's
+  ANTENNAPARTIALMETALAREA, up to 41% of the limit), so `repair_antennas` does not repair
+  such a net; with `-ratio_margin 45` on run full-15's routed database, after an incremental
+  global route, it found no violation at all. The SRAM diodes lower the risk but do not
+  remove it, since the router chooses on which level it joins a diode: run full-15's
+  `B_ADDR[1]` of the report queue had its diode 27 um away and reached it only through
+  Metal5.
+- `flow/antenna_eco.txt` names the pins that the GDS antenna check found on run full-15's
+  routed database. Detailed routing is not repeatable here, so a layout built again from
+  synthesis may route other SRAM nets over their limit, and the list does not follow: the
+  GDS antenna check in `make signoff` would show them, and they would have to be listed.
+- The SRAM diodes sit up to 136 um from their pins (run full-15), because the rows start one
+  macro halo (30 um) from an SRAM's edge and the pins crowd at a 0.5 um pitch. `make
+  macro_diodes` holds each pin to the flow's reach of 250 um and each gate to 100 um, well
+  above those figures: it checks that each net has its diode, not that the route joins it
+  low.
+- The pads' inputs get no diode of their own; sign-off's antenna check does not check them,
+  and the GDS antenna check found none of them over the limit on run full-15.
+
 - The TAP shows BIST done only when two successive `tck` samples of the status agree. A
   fault that made that compare always true would pass every sign-off bench, since zero-delay
   simulation changes all status bits at one instant, and only `make bist_status` (in CI) with
@@ -328,7 +400,7 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 
 and numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with the flow platform in
 `$FLOW_HOME/platforms/ihp-sg13g2`.
 
-Test command (what CI runs; 1,740 s with `CI_THREADS=4` at 45a3af2, beside a flow run on
+Test command (what CI runs; 1,776 s with `CI_THREADS=4` at 43af697, beside a flow run on
 8 threads):
 
     bash scripts/ci.sh
@@ -337,15 +409,20 @@ It runs the model's tests, `signoff run signoff/rocs_chip.toml --only lock,desig
 the packer's lockstep against its previous version with its planted faults (`make lockstep`),
 the gating bench with its two mutants (`make gating_bench`), the BIST status poll with a late
 synchronizer (`make bist_status`), the plan-start bench four-state with the sequencer before
-its mend (`make plan_start_bench`), the flow through placement
+its mend (`make plan_start_bench`), the GDS antenna check on its test layouts (`make
+antenna_gds_cases`), the flow through placement
 (`make place`), the floorplan check and `signoff run --early` on the placed database, and
 ends with a count of passed and failed steps; any failed step fails it.
 
 | Command | Result |
 |---|---|
 | `make place` | synthesis, floorplan, scan flops, power grid, placement, scan stitching and the scan-enable tree |
-| `make gds` | clock tree, routing, the ECO stage, fill, seal ring and `build/rocs_chip/final.gds` |
+| `make gds` | clock tree, routing with the SRAMs' antenna diodes, the ECO stage, the antenna ECO stage, fill, seal ring and `build/rocs_chip/final.gds` |
 | `make signoff` | the whole chain to GDS, `signoff run signoff/rocs_chip.toml --record` and the project's own checks; `RUN_NAME=...` names the run on the maps |
+| `make antenna_eco` | the antenna ECO stage on the ECO stage's database: a diode straight out from each SRAM pin that `flow/antenna_eco.txt` lists, and the pin's net routed again (part of `make gds`) |
+| `make antenna_gds` | the GDS antenna check of `build/rocs_chip/final.gds`, the SRAMs' and pads' insides included, each diode or driver counted only from the level whose metal joins it; fails on any gate over the kit's limits (over half an hour) |
+| `make antenna_gds_cases` | the GDS antenna check on its test layouts: a diode on Metal1 must pass, no diode and a diode joined only through Metal5 must fail at Metal4 |
+| `make macro_diodes` | an antenna diode on the net of each SRAM input pin and of each gate that an SRAM output drives, within the flow's reach; `make macro_diodes_bad` (limits of 0.1 um) must fail |
 | `make handoff` | GDS, LEF abstract, Liberty at three corners, netlists with and without supplies, SPEF at three corners and the SDC of each mode, from the final database, into `build/rocs_chip/handoff/` |
 | `make pinout RUN=...` | regenerates [doc/pinout.rst](doc/pinout.rst) from the final database; a port list that disagrees with the pads must fail |
 | `make pin_timing RUN=... COMMIT=...` | regenerates [doc/pin_timing.rst](doc/pin_timing.rst), the worst slack of every pin group at each corner and the host output window, from sign-off's timing reports of a whole run; a report that does not parse must fail |
@@ -366,7 +443,7 @@ ends with a count of passed and failed steps; any failed step fails it.
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 | `python3 model/screen_bound.py` | the in-beam bound for the screen goal |
 
-The layout picture is run full-14's. The drop maps of run full-14 are in [doc/](doc/): `ir_power_virus_VDD.png`,
+The layout picture is run full-16's. The drop maps of run full-16 are in [doc/](doc/): `ir_power_virus_VDD.png`,
 `ir_power_virus_VSS.png` (sign-off's pin voltages at 1.25 times power-virus power) and
 `ir_workload_VDD.png`, `ir_workload_VSS.png` (own analysis of the workload, an estimate),
 each with its scale in mV, its power and the worst point marked.
