@@ -320,6 +320,13 @@ Known weaknesses:
   macro_diodes` holds each pin to the flow's reach of 250 um and each gate to 100 um, well
   above those figures: it checks that each net has its diode, not that the route joins it
   low.
+- Main's layout was not built from a clean clone in one run: run full-15 ran in the working
+  checkout from an empty build folder, and run full-16 took a copy of its ECO database
+  through the antenna ECO stage. `make gds` from a clean clone of main runs the same stages,
+  but was not run as a whole.
+- Setup slack fell from +0.715 ns (run full-14) to +0.462 ns (runs full-15 and full-16), which
+  share everything up to global route with run full-14; the paths were not read, so it is not
+  known whether the diodes or the routing after them cost it. The target is +0.2 ns.
 - The pads' inputs get no diode of their own; sign-off's antenna check does not check them,
   and the GDS antenna check found none of them over the limit on run full-15.
 
