@@ -397,10 +397,10 @@ the kit's antenna deck with each diode or driver counted only from the level who
 joins it to the gate, at the kit's limits (a cumulative metal ratio of 200 on each level).
 Sign-off's own antenna check reads the SRAMs and pads through their LEF abstracts and does
 not see their insides. An antenna diode stands on the net of each SRAM input pin and of each
-gate that an SRAM output drives. On run full-15 the check found one SRAM pin over the limit
-(``B_ADDR[1]`` of the report queue, 209.4 on Metal4), which the antenna ECO stage took up;
-on run full-16 the check finds no gate over the kit's limits. Sign-off
-itself does not judge this item, and it stays open in its pending list.
+gate that an SRAM output drives, and a second one, straight out from the pin, on the net of
+``B_ADDR[1]`` of the report queue. On run full-16, main's layout, the check finds no gate
+over the kit's limits. Sign-off itself does not judge this item, and it stays open in its
+pending list.
 
 Pin timing
 ----------

@@ -21,8 +21,8 @@ packets and reports in [doc/interface.rst](doc/interface.rst), and the review of
 
 Main's layout is run full-16's ([runs/full-16.rst](runs/full-16.rst)): the RTL of 23336c6,
 laid out with the antenna diodes of 43af697 (run full-15) and taken through the antenna ECO
-stage of 815f48d, signed off with SIGNOFF PASS (the own checks at ee5a461). Two RTL changes separate main from release
-1.2, so the layout of release 1.2 no longer matches it.
+stage of 815f48d, signed off with SIGNOFF PASS (the own checks at ee5a461). Two RTL changes
+separate main from release 1.2, so the layout of release 1.2 no longer matches it.
 
 Commit 4180f56 mends five faults of release 1.2's RTL:
 
@@ -78,35 +78,31 @@ at the power virus, 0.492% and 0.614% for the workload's own estimate) and the p
 drop figures of the integration notes are run full-16's. No metal ECO of an earlier layout was made for the mend, so no ECO
 script or patch is kept for it.
 
-Sign-off's antenna check runs `check_antennas` on the routed wires, which reads each SRAM
-and pad through its LEF abstract and leaves out the metal and gates inside it; and the kit's
-own antenna deck counts a gate as protected once any diffusion joins its net, through
-whatever metal. So run full-14's GDS broke the kit's cumulative antenna rule (limit 200) on
-two SRAM input nets that sign-off passed: `A_BIST_ADDR[6]` of reply buffer 2 (236 on
-Metal4) and `B_ADDR[0]` of the report queue (220 on Metal4). Three commits answer it:
+Antenna rules: sign-off's antenna check runs `check_antennas` on the routed wires, which
+reads each SRAM and pad through its LEF abstract and leaves out the metal and gates inside
+it, and the kit's own antenna deck counts a gate as protected once any diffusion joins its
+net, through whatever metal. So the GDS antenna check (`make antenna_gds`, in `make
+signoff`) judges the whole GDS, the SRAMs' and pads' insides included: the kit's deck,
+changed at run time so that a diode or driver protects a gate only from the level whose
+metal joins it, at the kit's limits (a cumulative ratio of 200 on each metal level). Its
+test layouts (`make antenna_gds_cases`, in CI) must pass with a diode on Metal1 and fail at
+Metal4 both without a diode and with one joined only through Metal5, which the kit's own
+deck passes. It stands in for sign-off on this item, in a `tool:` row of `signoff/pending`.
 
-- d7710ae adds the GDS antenna check (`make antenna_gds`, in `make signoff`): the kit's
-  deck changed at run time so that a diode or driver protects a gate only from the level
-  whose metal joins it, run on the whole GDS with the SRAMs' and pads' insides, at the kit's
-  limits. Its test layouts (`make antenna_gds_cases`, in CI) must pass with a diode on
-  Metal1 and fail at Metal4 both without a diode and with one joined only through Metal5,
-  which the kit's own deck passes. It stands in for sign-off on this item, in a `tool:` row
-  of `signoff/pending`.
-- 43af697 puts an antenna diode beside each SRAM input pin and beside each gate that an
+- The flow puts an antenna diode beside each SRAM input pin and beside each gate that an
   SRAM output drives, once the repair at global route has settled the nets and before
   detailed routing, and again in each ECO round where a round left a pin or gate without
-  one (`flow/macro_diodes.tcl`; `make macro_diodes` checks the final database). Run full-15
-  ([runs/full-15.rst](runs/full-15.rst)) laid it out (2,554 diodes, then 43 in the ECO
-  rounds) and passed sign-off (setup +0.462 ns, hold +0.100 ns); its GDS antenna check
-  cleared both of run full-14's nets and failed one other: `B_ADDR[1]` of the report
-  queue, 209.4 on Metal4, whose route reached its diode only through Metal5 and which
-  `check_antennas` passed because it leaves out the SRAM's own Metal2.
-- 815f48d adds the antenna ECO stage (`make antenna_eco`, `flow/antenna_eco.tcl`): a diode
-  in the place of the decap cell nearest straight out from each SRAM pin that
-  `flow/antenna_eco.txt` lists, and the pin's net routed again. The list holds that one pin.
-  Run full-16 ([runs/full-16.rst](runs/full-16.rst)) took full-15's ECO database through it, the
-  final stage and the GDS: SIGNOFF PASS (29 checks; setup +0.462 ns, hold +0.100 ns), and the
-  GDS antenna check found no gate over the kit's limits (0 markers in 31 rule categories).
+  one (`flow/macro_diodes.tcl`, 43af697; `make macro_diodes` checks the final database):
+  2,597 diodes on main's layout (2,554 in the route stage, 43 in the ECO rounds).
+- The antenna ECO stage (`make antenna_eco`, `flow/antenna_eco.tcl`, 815f48d) puts a diode in
+  the place of the decap cell nearest straight out from each SRAM pin that
+  `flow/antenna_eco.txt` lists, and routes the pin's net again. The list holds one pin,
+  `B_ADDR[1]` of the report queue, whose route reached its diode only through Metal5:
+  209.4 on Metal4 in run full-15 ([runs/full-15.rst](runs/full-15.rst)), the layout before
+  this stage, which `check_antennas` passed because it leaves out the SRAM's own Metal2.
+- On main's layout, run full-16 ([runs/full-16.rst](runs/full-16.rst)), the GDS antenna check
+  finds no gate over the kit's limits (0 markers in 31 rule categories), and sign-off ends
+  SIGNOFF PASS (29 checks; setup +0.462 ns, hold +0.100 ns).
 
 | Figure | Target | Release 1.2 (run full-12) | 4180f56 (run full-13) | 23336c6 layout at 27c55f3 (run full-14) | Main, full-15 database through the antenna ECO (run full-16) |
 |---|---|---|---|---|---|
