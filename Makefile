@@ -12,7 +12,7 @@ export BUILD_DIR := $(BUILD)
 export RTL_FILES PLANNED_CELL_AREA
 export TMPDIR ?= /tmp
 
-.PHONY: all synth floorplan scan pdn place cts route eco antenna_eco final gds signoff antenna_gds antenna_gds_cases macro_diodes macro_diodes_bad clock_report clock_levels clock_report_bad gate_hold gate_hold_bad check_floorplan scan_shift xcheck lockstep gating_bench plan_start_bench ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
+.PHONY: all synth floorplan scan pdn place cts route eco final gds signoff antenna_gds antenna_gds_cases macro_diodes macro_diodes_bad clock_report clock_levels clock_report_bad gate_hold gate_hold_bad check_floorplan scan_shift xcheck lockstep gating_bench plan_start_bench ir_hotspots ir_map ir_workload ir_power_virus_own clean FORCE
 all: place
 
 # a stamp file is rewritten only when the hash of what it covers changes, so stages follow content and not dates
@@ -81,14 +81,9 @@ eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(call stamps,flow/setup.tcl flow/eco.tcl flow/macro_diodes.tcl $(CONSTRAINTS) $(BUILD)/route.odb)
 	$(call run_stage,eco,$(OPENROAD) flow/eco.tcl)
 
-# a diode straight out from each SRAM pin that the GDS antenna check found, and the pin's net routed again
-antenna_eco: $(BUILD)/antenna.odb
-$(BUILD)/antenna.odb: $(call stamps,flow/setup.tcl flow/antenna_eco.tcl flow/antenna_eco.txt $(BUILD)/eco.odb)
-	$(call run_stage,antenna_eco,$(OPENROAD) flow/antenna_eco.tcl)
-
 # final.odb comes with final.def, which the GDS is streamed from
 final: $(BUILD)/final.odb
-$(BUILD)/final.odb: $(call stamps,flow/setup.tcl flow/finish.tcl constraints/func.sdc constraints/crossings.tcl $(BUILD)/antenna.odb)
+$(BUILD)/final.odb: $(call stamps,flow/setup.tcl flow/finish.tcl constraints/func.sdc constraints/crossings.tcl $(BUILD)/eco.odb)
 	$(call run_stage,final,$(OPENROAD) flow/finish.tcl)
 
 # stream, seal ring and fill

@@ -526,51 +526,6 @@ set ::clock_tree_built 1
 read_constraints constraints/func.sdc
 source constraints/flow.tcl
 
-# clock sinks
-# every clk register and macro pin with its arrival and its head: the clone or ungated head above its leaf buffer, else the leaf buffer itself
-proc head_of {leaf} {
-    if {[string match clock_host_leaf_* [$leaf getName]]} { return [$::block findInst clock_host_branch] }
-    if {![string match clock_gated_leaf_* [$leaf getName]] && ![string match clock_ungated_leaf_* [$leaf getName]]} { return $leaf }
-    return [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
-}
-
-proc clock_sinks {} {
-    set head_of [dict create]
-    set sinks {}
-    foreach pin [all_registers -clock clk -clock_pins] {
-        if {"clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
-        set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
-        if {![dict exists $head_of $leaf]} { dict set head_of $leaf [head_of $leaf] }
-        lappend sinks [list [get_property $pin arrival_max_rise] $leaf [dict get $head_of $leaf]]
-    }
-    return $sinks
-}
-
-proc mean {values} {
-    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
-
-# a chain of balance buffers in front of a clock pin, placed at its cell
-proc insert_delay {iterm count} {
-    global block balance_master balance_buffers
-    for {set index 0} {$index < $count} {incr index} {
-        set parent [$iterm getNet]
-        set buffer [odb::dbInst_create $block $balance_master clock_balance_$balance_buffers]
-        set net [odb::dbNet_create $block clock_balance_net_$balance_buffers]
-        $net setSigType CLOCK
-        set kept [$parent isDoNotTouch]
-        $parent setDoNotTouch 0
-        $iterm disconnect
-        [$buffer findITerm A] connect $parent
-        $parent setDoNotTouch $kept
-        [$buffer findITerm X] connect $net
-        $iterm connect $net
-        $buffer setLocation {*}[[$iterm getInst] getLocation]
-        $buffer setPlacementStatus PLACED
-        incr balance_buffers
-    }
-}
-
 # the placement estimate misorders the branches against the routed Metal4 and Metal5 clock, so the branches are balanced on global route parasitics
 proc routed_estimate {} {
     detailed_placement
@@ -588,7 +543,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     routed_estimate
     set heads [dict create]
     set latest 0.0
-    foreach sink [clock_sinks] {
+    foreach sink [clock_sinks clk] {
         lassign $sink arrival leaf head
         if {$arrival > $latest} {
             set latest $arrival
@@ -599,18 +554,13 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     if {$ceiling eq "" || $latest < $ceiling} { set ceiling $latest }
     set trimmed 0
     dict for {head arrivals} $heads {
-        set master [[$head getMaster] getName]
-        set input [$head findITerm [expr {[string match sg13g2_*lgcp_* $master] ? "CLK" : "A"}]]
-        if {$input eq "NULL" || [string match clock_trunk_* [$head getName]] || [$head getName] in {clock_tap clock_host_branch}} continue
-        set branching 0
-        foreach iterm [[[$head findITerm [expr {[string match sg13g2_*lgcp_* $master] ? "GCLK" : "X"}]] getNet] getITerms] {
-            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $tree_buffers && ![string match clock_*_leaf_* [[$iterm getInst] getName]]} { set branching 1 }
-        }
-        if {$branching} continue
+        if {[$head getName] eq "clock_host_branch"} continue
+        set input [trimmable_clock_head $head $tree_buffers]
+        if {$input eq "NULL"} continue
         set room [expr {int(($ceiling - [tcl::mathfunc::max {*}$arrivals]) / $balance_step)}]
         set need [expr {int(ceil(($ceiling - $skew_target - [tcl::mathfunc::min {*}$arrivals]) / $balance_step))}]
         if {min($room, $need) > 0} {
-            insert_delay $input [expr {min($room, $need)}]
+            incr balance_buffers [insert_clock_delay $input [expr {min($room, $need)}] $balance_master clock_balance]
             incr trimmed
         }
     }

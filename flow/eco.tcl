@@ -93,6 +93,57 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
         puts "eco clock buffers upsized: $upsized"
     }
 
+    # clock balance on the extracted wiring
+    # the tree is balanced on a global-route estimate, and the routed wiring, the SRAM diodes on the macros' clock pins
+    # and the upsizing above move its ends apart (run full-16: latest the report queue SRAM's clock pins and two host
+    # assembler registers below two ungated heads, 3.044 and 3.022 ns, then 2.976 ns; earliest the host output registers,
+    # whose branch buffer this round had upsized, 2.451 ns; skew 0.592 ns), so in the first round, timed on the extracted
+    # wiring, the leaf buffer of the latest pin takes the next size up while that brings the latest arrival down, and then
+    # each head whose pins all lie more than the target ahead of the latest gets balance buffers in front of it, as many as
+    # the target needs and no more than keep its latest pin ahead of the latest arrival
+    if {$eco_round == 1} {
+        set leaf_upsized 0
+        set sinks [clock_sinks clk]
+        set latest [tcl::mathfunc::max {*}[lmap sink $sinks {lindex $sink 0}]]
+        while {$leaf_upsized < $eco_leaf_upsize_limit} {
+            set late [lindex [lsort -real -decreasing -index 0 $sinks] 0]
+            set leaf [lindex $late 1]
+            if {[$leaf isDoNotTouch]} break
+            set master [[$leaf getMaster] getName]
+            set size [lsearch -exact $leaf_sizes $master]
+            if {$size < 0 || $size == [llength $leaf_sizes] - 1} break
+            replace_cell [get_cells [$leaf getName]] [lindex $leaf_sizes [expr {$size + 1}]]
+            set trial [clock_sinks clk]
+            set trial_latest [tcl::mathfunc::max {*}[lmap sink $trial {lindex $sink 0}]]
+            if {$trial_latest > $latest - 0.005} {
+                replace_cell [get_cells [$leaf getName]] $master
+                break
+            }
+            puts [format "eco clock leaf upsize: %s %s -> %s, latest arrival %.3f -> %.3f ns" [$leaf getName] $master \
+                [lindex $leaf_sizes [expr {$size + 1}]] $latest $trial_latest]
+            set sinks $trial
+            set latest $trial_latest
+            incr leaf_upsized
+        }
+        set heads [dict create]
+        foreach sink $sinks { dict lappend heads [lindex $sink 2] [lindex $sink 0] }
+        set balance_master [[ord::get_db] findMaster $balance_buffer]
+        set trimmed 0
+        set balance_added 0
+        dict for {head arrivals} $heads {
+            set input [trimmable_clock_head $head $tree_buffers]
+            if {$input eq "NULL"} continue
+            set room [expr {int(($latest - [tcl::mathfunc::max {*}$arrivals]) / $balance_step)}]
+            set need [expr {int(ceil(($latest - $eco_skew_target - [tcl::mathfunc::min {*}$arrivals]) / $balance_step))}]
+            if {min($room, $need) <= 0} continue
+            incr balance_added [insert_clock_delay $input [expr {min($room, $need)}] $balance_master eco_clock_balance]
+            incr trimmed
+        }
+        set earliest [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 0}]]
+        puts [format "eco clock balance: %d leaf buffers upsized, latest %.3f ns, earliest %.3f ns before balance, %d heads with %d balance buffers" \
+            $leaf_upsized $latest $earliest $trimmed $balance_added]
+    }
+
     # transmitter data registers
     # the flow's view leaves the forwarded-clock outputs out of repair (constraints/flow.tcl), and each tx_data register drives its pad from the sequencer across the core: in run full-10 the Q of tx_data[3] carried 222 fF of routed wire with sg13g2_sdfrbpq_1 (1.30 ns) and missed sign-off's output setup at the slow corner by 0.025 ns, tx_data[2] kept +0.045 ns; timed as sign-off on that run's extracted wiring, drive strength 2 on all four gave +0.531 and +0.661 ns, and +0.517 and +0.473 ns of hold at the fast corner, so in the first round the four registers take the stronger cell
     if {$eco_round == 1} {
@@ -224,10 +275,7 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
 
     # detailed route and antennas
     detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-    for {set round 1} {[check_antennas -report_file $report_dir/eco_antennas_$round.rpt] && $round <= $antenna_rounds} {incr round} {
-        repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
-        detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
-    }
+    repair_routed_antennas $report_dir/eco_antennas_$eco_round $report_dir/eco_drc.rpt
 
     # clock trunk afresh
     # the incremental detailed route also rips up the trunk nets and can leave their double-width wiring open (clock_trunk_1_net in run full-3), so every net with a non-default rule is routed again from scratch
@@ -240,6 +288,12 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
     global_route -end_incremental -congestion_report_file $report_dir/congestion_eco_trunk.rpt
     file delete $report_dir/eco_trunk_drc.rpt
     detailed_route -output_drc $report_dir/eco_trunk_drc.rpt -verbose 1
+
+    # the trunk nets' new wiring is checked at the repair limits too and counted, for the GDS antenna check to judge
+    set_repair_antenna_limits
+    set trunk_found [check_antennas -report_file $report_dir/eco_antennas_${eco_round}_trunk.rpt]
+    restore_kit_antenna_limits
+    puts "antennas after the trunk route: $trunk_found nets over the repair limit"
 
     # routing guards
     check_routing $report_dir/eco_trunk_drc.rpt $report_dir/eco_opens.rpt eco_failed

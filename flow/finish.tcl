@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage antenna {slow fast}
+load_stage eco {slow fast}
 set_layer_settings
 file mkdir $report_dir
 

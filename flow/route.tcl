@@ -40,7 +40,9 @@ foreach net [[ord::get_db_block] getNets] {
         $net setDoNotTouch 0
     }
 }
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
+set_repair_antenna_limits
+repair_antennas $antenna_diode -iterations 5
+restore_kit_antenna_limits
 check_placement -verbose
 
 # decap in the row gaps
@@ -88,11 +90,8 @@ check_placement -verbose
 file delete $report_dir/route_drc.rpt
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 
-# antennas left by the detailed router, which repair and reroute a few rounds
-for {set round 1} {[check_antennas -report_file $report_dir/route_antennas_$round.rpt] && $round <= $antenna_rounds} {incr round} {
-    repair_antennas $antenna_diode -iterations 1 -ratio_margin 20
-    detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
-}
+# antennas left by the detailed router, repaired to the flow's limits and rerouted a few rounds (flow/setup.tcl)
+repair_routed_antennas $report_dir/route_antennas $report_dir/route_drc.rpt
 
 # routing guards
 check_routing $report_dir/route_drc.rpt $report_dir/route_opens.rpt route_failed

@@ -109,7 +109,7 @@ set transmit_delay_cells 3
 
 # routing and finishing
 set antenna_diode sg13g2_antennanp
-set antenna_rounds 3
+set antenna_rounds 5
 set decap_cell sg13g2_decap_8
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set eco_split_buffer sg13g2_buf_4
@@ -119,6 +119,10 @@ set eco_hold_margin 0.1
 set eco_clock_slew 0.16
 set eco_clock_upsize_buffer sg13g2_buf_16
 set transmit_register sg13g2_sdfrbpq_2
+# clock balance in the first ECO round (flow/eco.tcl): at most this many leaf buffers upsized, and the heads trimmed to this skew
+# the requirements ask for a skew of clk of 0.6 ns at most and the README's target table for 0.578 ns
+set eco_leaf_upsize_limit 8
+set eco_skew_target 0.50
 
 # the PDK's SRAM views come first: the platform's copy of the 1024x64 Liberty gives max_capacitance in farads under a pF unit
 proc kit_view {name kind corner} {
@@ -517,4 +521,136 @@ proc electrical_misses {file} {
     }
     close $handle
     return $misses
+}
+
+# clock pins and their heads
+# a clock pin's head is the clone or ungated head above its leaf buffer, the host branch above the host leaves, else the leaf buffer itself
+proc clock_head_of {leaf} {
+    if {[string match clock_host_leaf_* [$leaf getName]]} { return [[ord::get_db_block] findInst clock_host_branch] }
+    if {![string match clock_gated_leaf_* [$leaf getName]] && ![string match clock_ungated_leaf_* [$leaf getName]]} { return $leaf }
+    return [[[[$leaf findITerm A] getNet] getFirstOutput] getInst]
+}
+
+# every register and macro clock pin that the clock reaches, as {arrival leaf head pin}, with the late rising arrival of the parasitics read
+proc clock_sinks {clock_name} {
+    set head_of [dict create]
+    set sinks {}
+    foreach pin [all_registers -clock $clock_name -clock_pins] {
+        if {$clock_name ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+        set leaf [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+        if {![dict exists $head_of $leaf]} { dict set head_of $leaf [clock_head_of $leaf] }
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} { error "no arrival at [get_full_name $pin]" }
+        lappend sinks [list $arrival $leaf [dict get $head_of $leaf] $pin]
+    }
+    return $sinks
+}
+
+# the clock input of a head that balance buffers may go in front of, or NULL for the trunk, the tap and any head that drives further tree buffers
+proc trimmable_clock_head {head tree_buffers} {
+    set master [[$head getMaster] getName]
+    set gate [string match sg13g2_*lgcp_* $master]
+    set input [$head findITerm [expr {$gate ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [string match clock_trunk_* [$head getName]] || [$head getName] eq "clock_tap"} { return NULL }
+    foreach iterm [[[$head findITerm [expr {$gate ? "GCLK" : "X"}]] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $tree_buffers && ![string match clock_*_leaf_* [[$iterm getInst] getName]]} { return NULL }
+    }
+    return $input
+}
+
+# a chain of count buffers of master in front of a clock input, placed at its cell and named prefix_N and prefix_net_N; returns count
+proc insert_clock_delay {iterm count master prefix} {
+    set block [ord::get_db_block]
+    if {![info exists ::clock_delay_index($prefix)]} { set ::clock_delay_index($prefix) 0 }
+    for {set index 0} {$index < $count} {incr index} {
+        while {[$block findInst ${prefix}_$::clock_delay_index($prefix)] ne "NULL" || [$block findNet ${prefix}_net_$::clock_delay_index($prefix)] ne "NULL"} {
+            incr ::clock_delay_index($prefix)
+        }
+        set parent [$iterm getNet]
+        set buffer [odb::dbInst_create $block $master ${prefix}_$::clock_delay_index($prefix)]
+        set net [odb::dbNet_create $block ${prefix}_net_$::clock_delay_index($prefix)]
+        $net setSigType CLOCK
+        set kept [$parent isDoNotTouch]
+        $parent setDoNotTouch 0
+        $iterm disconnect
+        [$buffer findITerm A] connect $parent
+        $parent setDoNotTouch $kept
+        [$buffer findITerm X] connect $net
+        $iterm connect $net
+        $buffer setLocation {*}[[$iterm getInst] getLocation]
+        $buffer setPlacementStatus PLACED
+        incr ::clock_delay_index($prefix)
+    }
+    return $count
+}
+
+# antenna limits for repair
+# check_antennas and repair_antennas read an SRAM through its abstract and leave out the cumulative ratio that its pin
+# already carries inside it, which the SRAM's LEF states (ANTENNAMAXAREACAR: up to 82.4 against the kit's 200 on the
+# two-port SRAMs), and they read a standard cell without its own Metal1 (up to 1.2 of the ratio, measured in the GDS on nets
+# between standard cells); -ratio_margin scales only
+# the partial-ratio rules, which this kit does not set, and so changes nothing here; the flow therefore lowers the
+# cumulative limit of every level by the largest inside ratio of the SRAMs in use plus an allowance for the cells, for as
+# long as it checks and repairs antennas, and puts the kit's limits back before it saves a stage
+# the rule with a diffusion on the net (a diode or a driver joined at or below the level) stays the kit's, which is
+# where the GDS antenna check counts a gate as protected too
+set antenna_cell_allowance 10.0
+proc sram_inside_ratio {} {
+    global sram_masters
+    set largest 0.0
+    foreach master $sram_masters {
+        set lef [kit_view $master lef slow]
+        set handle [open $lef]
+        set found 0
+        foreach {-> ratio} [regexp -all -inline {ANTENNAMAXAREACAR\s+([0-9.eE+-]+)\s+LAYER} [read $handle]] {
+            set largest [expr {max($largest, $ratio)}]
+            incr found
+        }
+        close $handle
+        if {!$found} { error "$lef states no ANTENNAMAXAREACAR" }
+    }
+    return $largest
+}
+
+proc set_repair_antenna_limits {} {
+    global antenna_cell_allowance
+    if {[info exists ::kit_antenna_limits]} { error "repair antenna limits are already set" }
+    set ::kit_antenna_limits [dict create]
+    set inside [sram_inside_ratio]
+    set kit [[[[ord::get_db_tech] findLayer Metal2] getDefaultAntennaRule] getCAR]
+    if {$kit <= 0} { error "Metal2 has no cumulative antenna limit" }
+    set factor [expr {1.0 - ($inside + $antenna_cell_allowance) / $kit}]
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {![$layer hasDefaultAntennaRule]} continue
+        set rule [$layer getDefaultAntennaRule]
+        if {[$rule getCAR] <= 0} continue
+        dict set ::kit_antenna_limits [$layer getName] [$rule getCAR]
+        $rule setCAR [expr {[$rule getCAR] * $factor}]
+    }
+    puts [format "antenna repair limit: %.1f on Metal2 (kit %.1f, SRAM inside ratio %.2f, cell allowance %.1f)" \
+        [expr {$kit * $factor}] $kit $inside $antenna_cell_allowance]
+}
+
+proc restore_kit_antenna_limits {} {
+    if {![info exists ::kit_antenna_limits]} { error "no repair antenna limits to take back" }
+    dict for {name limit} $::kit_antenna_limits {
+        [[[ord::get_db_tech] findLayer $name] getDefaultAntennaRule] setCAR $limit
+    }
+    unset ::kit_antenna_limits
+}
+
+# antenna rounds after a detailed route at the repair limits: repair and reroute while check_antennas finds a net, for at most
+# antenna_rounds rounds; what is left is written to prefix_left.rpt, counted in the log, and judged by the GDS antenna check
+proc repair_routed_antennas {prefix drc_report} {
+    global antenna_diode antenna_rounds
+    set_repair_antenna_limits
+    for {set round 1} {[set found [check_antennas -report_file ${prefix}_$round.rpt]] && $round <= $antenna_rounds} {incr round} {
+        puts "antenna round $round: $found nets over the repair limit"
+        repair_antennas $antenna_diode -iterations 1
+        detailed_route -output_drc $drc_report -verbose 1
+    }
+    file rename -force ${prefix}_$round.rpt ${prefix}_left.rpt
+    restore_kit_antenna_limits
+    set kit [check_antennas -report_file ${prefix}_kit.rpt]
+    puts "antennas after [expr {$round - 1}] repair rounds: $found nets over the repair limit, $kit over the kit's limit"
 }
