@@ -93,7 +93,28 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
         puts "eco clock buffers upsized: $upsized"
     }
 
+    # transmitter data registers
+    # the flow's view leaves the forwarded-clock outputs out of repair (constraints/flow.tcl), and each tx_data register drives its pad from the sequencer across the core: in run full-10 the Q of tx_data[3] carried 222 fF of routed wire with sg13g2_sdfrbpq_1 (1.30 ns) and missed sign-off's output setup at the slow corner by 0.025 ns, tx_data[2] kept +0.045 ns; timed as sign-off on that run's extracted wiring, drive strength 2 on all four gave +0.531 and +0.661 ns, and +0.517 and +0.473 ns of hold at the fast corner, so in the first round the four registers take the stronger cell
+    if {$eco_round == 1} {
+        set transmit_sized 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^u_core/u_sequencer/tx_data\\?\[[0-9]\\?\]_reg$} [$inst getName]]} continue
+            if {[[$inst getMaster] getName] ne $transmit_register} {
+                puts "eco transmit register: [$inst getName] [[$inst getMaster] getName] -> $transmit_register"
+                replace_cell [get_cells [$inst getName]] $transmit_register
+            }
+            incr transmit_sized
+        }
+        if {$transmit_sized != 4} { error "found $transmit_sized transmitter data registers, not 4" }
+    }
+
+    # repair on extracted parasitics
+    # pin swaps and buffer removal change nets of cells that keep their place, which the rerouting below would miss, so both are left out
+    # the resizer estimates every net that it creates or changes from its Steiner tree with the corner's RC, because without a source it takes them as bare pins (EST-0027) and leaves a weak buffer on a long wire
+    global_route -start_incremental
+
     # clock balance on the extracted wiring
+    # (inside the incremental global route, so that the balance buffers' nets are routed with the round's other changes)
     # the tree is balanced on a global-route estimate, and the routed wiring, the SRAM diodes on the macros' clock pins
     # and the upsizing above move its ends apart (run full-16: latest the report queue SRAM's clock pins and two host
     # assembler registers below two ungated heads, 3.044 and 3.022 ns, then 2.976 ns; earliest the host output registers,
@@ -144,25 +165,6 @@ for {set eco_round 1} {$eco_round <= $eco_rounds} {incr eco_round} {
             $leaf_upsized $latest $earliest $trimmed $balance_added]
     }
 
-    # transmitter data registers
-    # the flow's view leaves the forwarded-clock outputs out of repair (constraints/flow.tcl), and each tx_data register drives its pad from the sequencer across the core: in run full-10 the Q of tx_data[3] carried 222 fF of routed wire with sg13g2_sdfrbpq_1 (1.30 ns) and missed sign-off's output setup at the slow corner by 0.025 ns, tx_data[2] kept +0.045 ns; timed as sign-off on that run's extracted wiring, drive strength 2 on all four gave +0.531 and +0.661 ns, and +0.517 and +0.473 ns of hold at the fast corner, so in the first round the four registers take the stronger cell
-    if {$eco_round == 1} {
-        set transmit_sized 0
-        foreach inst [$block getInsts] {
-            if {![regexp {^u_core/u_sequencer/tx_data\\?\[[0-9]\\?\]_reg$} [$inst getName]]} continue
-            if {[[$inst getMaster] getName] ne $transmit_register} {
-                puts "eco transmit register: [$inst getName] [[$inst getMaster] getName] -> $transmit_register"
-                replace_cell [get_cells [$inst getName]] $transmit_register
-            }
-            incr transmit_sized
-        }
-        if {$transmit_sized != 4} { error "found $transmit_sized transmitter data registers, not 4" }
-    }
-
-    # repair on extracted parasitics
-    # pin swaps and buffer removal change nets of cells that keep their place, which the rerouting below would miss, so both are left out
-    # the resizer estimates every net that it creates or changes from its Steiner tree with the corner's RC, because without a source it takes them as bare pins (EST-0027) and leaves a weak buffer on a long wire
-    global_route -start_incremental
     est::set_parasitics_src placement
     repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 
