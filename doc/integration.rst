@@ -13,12 +13,12 @@ the run whose layout it was taken from.
 Every measured figure here names the run that produced it. Run full-12 built release 1.2
 (commit c8dd725) with the whole sign-off and the project's own checks and ended SIGNOFF
 PASS, with every own check passing. Run full-14 built commit 27c55f3 (the RTL of 23336c6,
-whose sequencer mend changes the layout) in the same way and with the same outcome; the
-Pinout and Pin timing documents and the host output window of the interface specification
-are from it. Main's layout is run full-16's: the same RTL with antenna diodes at the SRAMs
-(run full-15) and one antenna ECO, ending SIGNOFF PASS with every own check passing; the
-power table, the static drop figures and maps and the antenna figures below are from it. The
-run records list the figures and the checks that ran.
+whose sequencer mend changes the layout) in the same way and with the same outcome. Main's
+layout is run full-17's: the same RTL, built from a clean clone of commit e26976f with
+antenna diodes at the SRAMs and the antenna repair to the flow's limits, ending SIGNOFF PASS
+with every own check passing; the Pinout and Pin timing documents, the host output window of
+the interface specification, the power table, the static drop figures and maps and the
+antenna figures below are from it. The run records list the figures and the checks that ran.
 
 Clocks
 ------
@@ -304,7 +304,7 @@ estimate from the activity of the run ``workload``.
    :widths: 60 20 20
 
    * - Power
-     - Run full-16
+     - Run full-17
      - Share
    * - power virus, total
      - 84.4 mW
@@ -325,11 +325,11 @@ estimate from the activity of the run ``workload``.
      - 0.8 mW
      - 1%
    * - sustained workload, core only (estimate)
-     - 44.5 mW
+     - 44.7 mW
      -
 
 Most registers are clocked through gates (the specification's section Clock gating), so the
-flip-flops and the clock network draw 21.3 mW at the power virus in run full-16, against
+flip-flops and the clock network draw 21.3 mW at the power virus in run full-17, against
 55.6 mW in release 1.1 (run full-9). The pads' 9.7 mW are mostly the forwarded ``hout_clk``
 driving 5 pF at 100 MHz.
 
@@ -344,49 +344,49 @@ analysed, and the pads' own current is left out.
 
    * - Static drop
      - Limit
-     - VDD, run full-16
-     - VSS, run full-16
+     - VDD, run full-17
+     - VSS, run full-17
    * - power virus, sign-off (84.4 mW)
      - 1.6%
-     - 0.449% (5.39 mV)
-     - 0.571% (6.85 mV)
+     - 0.445% (5.34 mV)
+     - 0.582% (6.99 mV)
    * - power virus at 1.25 times its power, scaled from sign-off's pin voltages
      - 2%
-     - 0.561% (6.74 mV)
-     - 0.714% (8.56 mV)
-   * - sustained workload at 1.25 times its power (estimate, 44.5 mW)
+     - 0.556% (6.67 mV)
+     - 0.728% (8.73 mV)
+   * - sustained workload at 1.25 times its power (estimate, 44.7 mW)
      - 2%
-     - 0.492% (5.90 mV)
-     - 0.614% (7.37 mV)
+     - 0.487% (5.84 mV)
+     - 0.630% (7.56 mV)
 
-In run full-16, at 1.25 times the power virus, the worst VDD point lies below the east end
+In run full-17, at 1.25 times the power virus, the worst VDD point lies below the east end
 of the delay line, at (912.2, 1231.8) um, on the pin of the clock buffer
-``clkbuf_6_19_0_clock_tap_net`` (6.74 mV, 0.561%), and the worst VSS point along the lower
+``clkbuf_6_19_0_clock_tap_net`` (6.67 mV, 0.556%), and the worst VSS point along the lower
 edge of the lower target-file memory (``u_target_lo``), at (1788.7, 1182.8) um, on the pin of
-``clkbuf_6_57_0_clock_tap_net`` (8.56 mV, 0.714%), as the maps mark them. ``make
-ir_hotspots`` on the same run gives at most 0.405% (VDD) and 0.368% (VSS) in the decoders'
+``clkbuf_6_57_0_clock_tap_net`` (8.73 mV, 0.728%), as the maps mark them. ``make
+ir_hotspots`` on the same run gives at most 0.406% (VDD) and 0.368% (VSS) in the decoders'
 own cells, 0.432% (VDD) and 0.386% (VSS) at the stages of the clock trunk and tap, and
-0.546% (VDD) and 0.709% (VSS) in the packer's own cells.
+0.541% (VDD) and 0.723% (VSS) in the packer's own cells.
 
 .. figure:: ir_power_virus_VDD.png
    :width: 48%
 
-   Static drop on VDD at 1.25 times the power-virus power, run full-16
+   Static drop on VDD at 1.25 times the power-virus power, run full-17
 
 .. figure:: ir_power_virus_VSS.png
    :width: 48%
 
-   Static drop on VSS at 1.25 times the power-virus power, run full-16
+   Static drop on VSS at 1.25 times the power-virus power, run full-17
 
 .. figure:: ir_workload_VDD.png
    :width: 48%
 
-   Static drop on VDD at 1.25 times the sustained workload's power, run full-16 (estimate)
+   Static drop on VDD at 1.25 times the sustained workload's power, run full-17 (estimate)
 
 .. figure:: ir_workload_VSS.png
    :width: 48%
 
-   Static drop on VSS at 1.25 times the sustained workload's power, run full-16 (estimate)
+   Static drop on VSS at 1.25 times the sustained workload's power, run full-17 (estimate)
 
 Antenna rules
 -------------
@@ -396,11 +396,13 @@ gates inside the SRAMs and pads, by the project's GDS antenna check (``make ante
 the kit's antenna deck with each diode or driver counted only from the level whose metal
 joins it to the gate, at the kit's limits (a cumulative metal ratio of 200 on each level).
 Sign-off's own antenna check reads the SRAMs and pads through their LEF abstracts and does
-not see their insides. An antenna diode stands on the net of each SRAM input pin and of each
-gate that an SRAM output drives, and a second one, straight out from the pin, on the net of
-``B_ADDR[1]`` of the report queue. On run full-16, main's layout, the check finds no gate
-over the kit's limits. Sign-off itself does not judge this item, and it stays open in its
-pending list.
+not see their insides. The flow repairs every net to a cumulative ratio of 107.6 outside the
+cells, which leaves room for the ratio that an SRAM input pin carries inside the SRAM (at
+most 82.4, as the SRAM's LEF states) and for a cell's own Metal1; an antenna diode also
+stands on the net of each SRAM input pin and of each gate that an SRAM output drives. Run
+full-17 has 3,885 diodes (``sg13g2_antennanp``): 2,606 at the SRAMs and 1,279 of the
+repair. On run full-17, main's layout, the check finds no gate over the kit's limits.
+Sign-off itself does not judge this item, and it stays open in its pending list.
 
 Pin timing
 ----------

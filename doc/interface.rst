@@ -604,14 +604,14 @@ bist. The valid window at the pins is:
 
    * - Corner
      - Valid before the rising edge, required
-     - Valid before the rising edge, run full-14
+     - Valid before the rising edge, run full-17
      - Held after the rising edge, required
-     - Held after the rising edge, run full-14
+     - Held after the rising edge, run full-17
    * - slow (1.08 V, 125 C)
      - 5.0 ns
      - 6.99 ns
      - 0 ns
-     - 1.39 ns
+     - 1.40 ns
    * - typical (1.2 V, 25 C)
      - 5.0 ns
      - 8.00 ns
@@ -621,7 +621,7 @@ bist. The valid window at the pins is:
      - 5.0 ns
      - 8.54 ns
      - 0 ns
-     - 0.33 ns
+     - 0.34 ns
 
 A measured figure is the required one plus the worst output setup or hold slack of the 17
 outputs in func and bist at that corner. The slack already carries the clock uncertainty

@@ -1,3 +1,5 @@
+# not part of the build: the Makefile has no target for this script since 1f1329a, whose antenna repair to the flow's
+# limits replaces it; it ran as make antenna_eco, within make gds, at e9a9172, and made run full-16's layout
 # antenna ECO on the routed database: a diode straight out from each SRAM pin that flow/antenna_eco.txt lists, in the
 # place of the nearest decap cell, then the pin's net routed again
 # check_antennas leaves out the metal inside an SRAM (the ANTENNAPARTIALMETALAREA of its LEF, up to 41% of the

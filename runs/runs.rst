@@ -336,6 +336,16 @@ without the SRAMs. A dash means the stage was not reached.
      - 0
      - 0 (router); 0 deck markers
      - 1.139
+   * - full-17
+     - 1f1329a to the route stage, e26976f from the ECO stage (same files before it)
+     - whole ``make signoff`` from a clean clone with the antenna repair to the flow's limit
+       and the ECO's clock balance; SIGNOFF PASS, GDS antenna check clean, skew 0.533 ns
+     - +0.330
+     - 0
+     - +0.100
+     - 0
+     - 0 (router); 0 deck markers
+     - 1.147
 
 Records:
 
@@ -374,5 +384,7 @@ Records:
 - ``full-15.rst``: antenna diodes beside the SRAMs' pins and the GDS antenna check, signed
   off with one SRAM pin left over the antenna limit
 - ``full-16.rst``: the antenna ECO stage on full-15's routed database
+- ``full-17.rst``: antenna repair to a limit that covers the SRAMs' inside ratio, clock
+  balance on the extracted wiring, built from a clean clone and signed off
 - ``gate-hold.rst``: the hold below each clock gate of clk and hin_clk on run full-12's
   final database

@@ -19,10 +19,12 @@ packets and reports in [doc/interface.rst](doc/interface.rst), and the review of
 
 ## Main since release 1.2
 
-Main's layout is run full-16's ([runs/full-16.rst](runs/full-16.rst)): the RTL of 23336c6,
-laid out with the antenna diodes of 43af697 (run full-15) and taken through the antenna ECO
-stage of 815f48d, signed off with SIGNOFF PASS (the own checks at ee5a461). Two RTL changes
-separate main from release 1.2, so the layout of release 1.2 no longer matches it.
+Main's layout is run full-17's ([runs/full-17.rst](runs/full-17.rst)): `make signoff` from a
+clean clone of main into an empty build folder on 8 threads, whose every stage ran on the files
+of e26976f (the clone started at 1f1329a and was brought to e26976f, which changes only the
+ECO stage's script, before that stage began), signed off with SIGNOFF PASS and every own
+check passing. Two RTL changes separate main from release 1.2, so the layout of release 1.2
+no longer matches it.
 
 Commit 4180f56 mends five faults of release 1.2's RTL:
 
@@ -71,51 +73,78 @@ Run full-14 ([runs/full-14.rst](runs/full-14.rst)) built 23336c6 with `make gds`
 clone into an empty build folder on 8 threads; the clone was then brought to 27c55f3, which
 changes no input of a flow stage, and `make signoff RUN_NAME=full-14` ran on that database.
 Verdict: SIGNOFF PASS (29 checks passed, the rest not applicable), and every own check
-passed with every bad case refused. The pin timing (`make pin_timing RUN=full-14
-COMMIT=27c55f3`), the pinout and the host output window of the interface specification are
-run full-14's; the layout picture, the drop maps (at 1.25 times: 0.561% VDD and 0.714% VSS
-at the power virus, 0.492% and 0.614% for the workload's own estimate) and the power and
-drop figures of the integration notes are run full-16's. No metal ECO of an earlier layout was made for the mend, so no ECO
-script or patch is kept for it.
+passed with every bad case refused. No metal ECO of an earlier layout was made for the
+sequencer mend, so no ECO script or patch is kept for it.
+
+Commits 1f1329a and e26976f mend the flow's antenna repair and clock balance. A clean-clone
+`make signoff` of e9a9172 had failed two own checks: the GDS antenna check (4 gates on two
+nets between standard cells, 200.9 on Metal4 and 200.04 on Metal3 against 200) and the clock
+report (skew of clk 0.600 ns against the requirements' 0.6 ns). Run full-17 passes both (0
+gates over the limit, skew 0.533 ns), with SIGNOFF PASS; CI passed at 1f1329a (10 of 10
+steps, 1,849 s). The pin timing (`make pin_timing RUN=full-17 COMMIT=e26976f`), the host
+output window of the interface specification, the pinout, the layout picture, the drop maps
+(at 1.25 times: 0.556% VDD and 0.728% VSS at the power virus, 0.487% and 0.630% for the
+workload's own estimate) and the power and drop figures of the integration notes are run
+full-17's.
 
 Antenna rules: sign-off's antenna check runs `check_antennas` on the routed wires, which
-reads each SRAM and pad through its LEF abstract and leaves out the metal and gates inside
-it, and the kit's own antenna deck counts a gate as protected once any diffusion joins its
-net, through whatever metal. So the GDS antenna check (`make antenna_gds`, in `make
-signoff`) judges the whole GDS, the SRAMs' and pads' insides included: the kit's deck,
-changed at run time so that a diode or driver protects a gate only from the level whose
-metal joins it, at the kit's limits (a cumulative ratio of 200 on each metal level). Its
-test layouts (`make antenna_gds_cases`, in CI) must pass with a diode on Metal1 and fail at
-Metal4 both without a diode and with one joined only through Metal5, which the kit's own
-deck passes. It stands in for sign-off on this item, in a `tool:` row of `signoff/pending`.
+reads each SRAM and pad through its LEF abstract and leaves out the ratio that a pin already
+carries inside it (an SRAM LEF states it as ANTENNAMAXAREACAR: 70.2 on the one-port SRAMs and
+82.4 on the two-port ones, against the kit's cumulative limit of 200 on each metal level), and
+reads a standard cell without its own Metal1. The kit's own antenna deck counts a gate as
+protected once any diffusion joins its net, through whatever metal. So the GDS antenna check
+(`make antenna_gds`, in `make signoff`) judges the whole GDS, the SRAMs' and pads' insides
+included: the kit's deck, changed at run time so that a diode or driver protects a gate only
+from the level whose metal joins it, at the kit's limits. Its test layouts (`make
+antenna_gds_cases`, in CI) must pass with a diode on Metal1 and fail at Metal4 both without a
+diode and with one joined only through Metal5, which the kit's own deck passes. It stands in
+for sign-off on this item, in a `tool:` row of `signoff/pending`.
 
-- The flow puts an antenna diode beside each SRAM input pin and beside each gate that an
-  SRAM output drives, once the repair at global route has settled the nets and before
-  detailed routing, and again in each ECO round where a round left a pin or gate without
-  one (`flow/macro_diodes.tcl`, 43af697; `make macro_diodes` checks the final database):
-  2,597 diodes on main's layout (2,554 in the route stage, 43 in the ECO rounds).
-- The antenna ECO stage (`make antenna_eco`, `flow/antenna_eco.tcl`, 815f48d) puts a diode in
-  the place of the decap cell nearest straight out from each SRAM pin that
-  `flow/antenna_eco.txt` lists, and routes the pin's net again. The list holds one pin,
-  `B_ADDR[1]` of the report queue, whose route reached its diode only through Metal5:
-  209.4 on Metal4 in run full-15 ([runs/full-15.rst](runs/full-15.rst)), the layout before
-  this stage, which `check_antennas` passed because it leaves out the SRAM's own Metal2.
-- On main's layout, run full-16 ([runs/full-16.rst](runs/full-16.rst)), the GDS antenna check
-  finds no gate over the kit's limits (0 markers in 31 rule categories), and sign-off ends
-  SIGNOFF PASS (29 checks; setup +0.462 ns, hold +0.100 ns).
+- The flow repairs antennas to a lower limit than the kit's. While it checks and repairs them
+  (the repair at global route, the router's rounds after detailed routing, and each ECO
+  round's rounds after its routing, which also checks the round's rerouted trunk nets),
+  every level's cumulative limit is
+  lowered by the largest ANTENNAMAXAREACAR of the SRAMs in use and an allowance of 10 for the
+  cells' own Metal1, from 200 to 107.6, and the kit's limits are put back before a stage is
+  saved (`set_repair_antenna_limits` in `flow/setup.tcl`). `repair_antennas -ratio_margin`
+  is not used: it scales only the partial-ratio rules, which the kit does not set on the
+  metal levels. On run full-17 the repair at global route put in 995 diodes and 399 jumpers,
+  the router's rounds after detailed routing 90 diodes and the ECO's three rounds 194, and
+  every routing stage ended with no net over 107.6.
+- An antenna diode also stands beside each SRAM input pin and beside each gate that an SRAM
+  output drives, placed once the repair at global route has settled the nets and again in
+  each ECO round where a round left a pin or gate without one (`flow/macro_diodes.tcl`;
+  `make macro_diodes` checks the final database): 2,606 on main's layout, beside 1,279
+  diodes of the repair.
+- On main's layout, run full-17, the GDS antenna check finds no gate over the kit's limits
+  (0 markers in 31 rule categories).
+- The antenna ECO stage for listed SRAM pins (`flow/antenna_eco.tcl` and its list
+  `flow/antenna_eco.txt`) is no longer part of the build or CI; it runs in `make gds` at
+  e9a9172, main's head before the mend, and made run full-16's layout.
 
-| Figure | Target | Release 1.2 (run full-12) | 4180f56 (run full-13) | 23336c6 layout at 27c55f3 (run full-14) | Main, full-15 database through the antenna ECO (run full-16) |
+Clock balance: the tree stage balances the clock on a global-route estimate, and the ECO's
+first round balances it again on the extracted wiring: the leaf buffer of the latest clk pin
+takes the next size while that lowers the latest arrival, and each head whose pins all lie
+more than 0.50 ns ahead of the latest gets balance buffers (`flow/eco.tcl`). On run full-17
+no leaf size helped, 16 heads took one balance buffer each, and the skew of clk came out at
+0.533 ns (own script).
+
+| Figure | Target | Release 1.2 (run full-12) | 23336c6 layout at 27c55f3 (run full-14) | Antenna ECO on run full-15's database (run full-16) | Main (run full-17) |
 |---|---|---|---|---|---|
-| setup, slow corner, func and bist | at least +0.2 ns | +0.418 ns | +0.784 ns | +0.715 ns | +0.462 ns |
-| hold, every mode and corner | at least +0.05 ns | +0.075 ns | +0.083 ns | +0.096 ns | +0.100 ns |
-| hold below the clock gates (own script) | at least +0.05 ns | +0.075 ns (clk), +0.113 ns (hin_clk) | +0.100 ns (clk), +0.103 ns (hin_clk) | +0.101 ns (clk), +0.107 ns (hin_clk) | +0.100 ns (clk), +0.109 ns (hin_clk) |
-| power at the power virus | at most 102 mW | 83.734 mW | 83.578 mW | 84.344 mW | 84.384 mW |
-| static IR at the power virus, VDD and VSS (sign-off) | 1.151% per rail at 1.25 times | 0.512%, 0.444% | 0.39%, 0.43% | 0.44%, 0.57% (0.554%, 0.713% at 1.25 times) | 0.449%, 0.571% (0.561%, 0.714% at 1.25 times) |
-| skew of clk (own script) | no worse than 0.578 ns | 0.467 ns | 0.437 ns | 0.547 ns | 0.592 ns (miss, 0.014 ns over) |
-| insertion delay of clk (own script) | no worse than 3.190 ns | 2.996 ns | 2.844 ns | 3.005 ns | 3.044 ns |
-| synthesis cells (sign-off) | | 46,351 | 46,341 | 46,493 | 46,493 |
-| mutants caught, all and control (locked bench alone) | 85% and 70% | 86.7%, 90.0% | 86.7%, 90.0% | 86.7%, 85.0% | 86.7%, 85.0% |
-| SRAM pins over the antenna limit (GDS antenna check) | none | not run | not run | 2 (236 and 220 on Metal4) | 0 |
+| setup, slow corner, func and bist | at least +0.2 ns | +0.418 ns | +0.715 ns | +0.462 ns | +0.330 ns |
+| hold, every mode and corner | at least +0.05 ns | +0.075 ns | +0.096 ns | +0.100 ns | +0.100 ns |
+| hold below the clock gates (own script) | at least +0.05 ns | +0.075 ns (clk), +0.113 ns (hin_clk) | +0.101 ns (clk), +0.107 ns (hin_clk) | +0.100 ns (clk), +0.109 ns (hin_clk) | +0.100 ns (clk), +0.110 ns (hin_clk) |
+| power at the power virus | at most 102 mW | 83.734 mW | 84.344 mW | 84.384 mW | 84.440 mW |
+| static IR at the power virus, VDD and VSS (sign-off) | 1.151% per rail at 1.25 times | 0.512%, 0.444% | 0.44%, 0.57% (0.554%, 0.713% at 1.25 times) | 0.449%, 0.571% (0.561%, 0.714% at 1.25 times) | 0.445%, 0.582% (0.556%, 0.728% at 1.25 times) |
+| skew of clk (own script) | no worse than 0.578 ns | 0.467 ns | 0.547 ns | 0.592 ns (miss, 0.014 ns over) | 0.533 ns |
+| insertion delay of clk (own script) | no worse than 3.190 ns | 2.996 ns | 3.005 ns | 3.044 ns | 3.028 ns |
+| synthesis cells (sign-off) | | 46,351 | 46,493 | 46,493 | 46,493 |
+| mutants caught, all and control (locked bench alone) | 85% and 70% | 86.7%, 90.0% | 86.7%, 85.0% | 86.7%, 85.0% | 86.7%, 85.0% |
+| gates over the kit's antenna limit (GDS antenna check) | none | not run | 2, on SRAM pins (236 and 220 on Metal4) | 0 | 0 |
+| antenna diodes: beside the SRAMs, of the repair | | none beside the SRAMs | none beside the SRAMs | 2,597 and the antenna ECO's one, 307 | 2,606, 1,279 |
+
+Run full-13 (4180f56) read setup +0.784 ns, hold +0.083 ns, 83.578 mW, skew 0.437 ns and
+insertion delay 2.844 ns ([runs/full-13.rst](runs/full-13.rst)).
 
 ## Release 1.2
 
@@ -278,53 +307,56 @@ quote 0.578 and 3.190 ns) with less room than run full-13's (0.437 and 2.844 ns)
 has 1,212 balance buffers against 601, from the same scripts on a netlist 152 cells larger,
 and the cause was not traced.
 
-Closed on run full-15 (43af697) by sign-off with SIGNOFF PASS, the same 29 checks; its own
-checks after sign-off did not run (its record says why). Closed on run full-16 (main: full-15's database through the
-antenna ECO stage of 815f48d, own checks at ee5a461) by sign-off with SIGNOFF PASS, the same
-29 checks, and by the own checks with every bad case refused: hold below the clock gates,
-floorplan, scan shift, four-state check, IR maps, the SRAM diodes and the GDS antenna check
-with its test layouts. One target of the table is missed on run full-16: the skew of clk is
-0.592 ns against 0.578 ns (the requirements ask for 0.6 ns, which it meets). Its latest
-pins are the report queue's SRAM clock pins (3.044 ns at `B_CLK`, 3.022 ns at `A_CLK`,
-against 3.005 ns at `B_CLK` in run full-14), whose nets now carry an antenna diode each; by
-reasoning, not measured, the diode and its wire slow those leaves, and no change was made
-for it.
+Closed on run full-15 (43af697) and run full-16 (full-15's database through the antenna ECO
+stage) by sign-off with SIGNOFF PASS, the same 29 checks; run full-16 missed the table's skew
+target (0.592 ns).
+
+Closed on run full-17 (main, e26976f, one clean-clone `make signoff`) by sign-off with SIGNOFF
+PASS, the same 29 checks, and by every own check with its bad case refused: clock report
+(skew 0.533 ns, insertion delay 3.028 ns), the tree by level, hold below the clock
+gates, floorplan, scan shift, four-state check, IR maps, the SRAM diodes and the GDS antenna
+check (0 gates over the kit's limits) with its test layouts. Every target of the table is met
+on that run.
 
 Open: the kit's antenna rule inside and across the SRAMs and pads. Sign-off's antenna check
-passes it without seeing it, so it stands in `signoff/pending` as a `tool:` row, and the GDS
-antenna check (`make antenna_gds`) stands in: on run full-16 it finds no gate over the kit's limits. The row stays open
-until sign-off itself sees inside the macros.
+passes it without seeing it (tried again with signoff 1.6d on run full-15's ECO database,
+whose GDS reads 209.4 on Metal4 at the report queue's `B_ADDR[1]`: it passed), so it stands
+in `signoff/pending` as a `tool:` row, and the GDS antenna check (`make antenna_gds`) stands
+in: on run full-17 it finds no gate over the kit's limits. The row stays open until sign-off
+itself sees inside the macros.
 
 Known weaknesses:
-- The GDS antenna check takes over half an hour (2,081 s on 6 threads for run full-15), so it
-  runs in `make signoff` and not in CI; CI runs it on its test layouts only. It reports the
-  faulty gate's place, not its net: the net is found by the place and `check_antennas
+- The GDS antenna check takes over half an hour (about 1,890 s on 5 threads for run full-17),
+  so it runs in `make signoff` and not in CI; CI runs it on its test layouts only. It reports
+  the faulty gate's place, not its net: the net is found by the place and `check_antennas
   -verbose`, whose ratios above Metal2 equal the check's.
-- `check_antennas` leaves out the metal inside an SRAM (the SRAM LEF's
-  ANTENNAPARTIALMETALAREA, up to 41% of the limit), so `repair_antennas` does not repair
-  such a net; with `-ratio_margin 45` on run full-15's routed database, after an incremental
-  global route, it found no violation at all. The SRAM diodes lower the risk but do not
-  remove it, since the router chooses on which level it joins a diode: run full-15's
-  `B_ADDR[1]` of the report queue had its diode 27 um away and reached it only through
-  Metal5.
-- `flow/antenna_eco.txt` names the pins that the GDS antenna check found on run full-15's
-  routed database. Detailed routing is not repeatable here, so a layout built again from
-  synthesis may route other SRAM nets over their limit, and the list does not follow: the
-  GDS antenna check in `make signoff` would show them, and they would have to be listed.
-- The SRAM diodes sit up to 136 um from their pins (run full-15), because the rows start one
-  macro halo (30 um) from an SRAM's edge and the pins crowd at a 0.5 um pitch. `make
+- The flow's repair limit of 107.6 is one limit for every net, though only an SRAM input pin
+  carries the SRAMs' inside ratio (at most 82.4), so nets between standard cells are repaired
+  with far more room than their own Metal1 needs: run full-17 has 1,279 diodes of the repair
+  against run full-15's 307 at the kit's limit. The allowance of 10 for a cell's own Metal1
+  rests on the two nets that a clean-clone build of e9a9172 left over the limit (1.21 and
+  0.61 of the ratio in the GDS); no other cell's Metal1 was measured. The rule with a
+  diffusion on the net stays the kit's, since OpenROAD's Tcl interface takes no
+  piecewise-linear limit.
+- Each routing stage's antenna rounds stop after five rounds: a net still over the repair
+  limit then is only counted in the stage's log (`antennas after ... rounds`), and the GDS
+  antenna check in `make signoff` judges it. On run full-17 every stage ended with none.
+- The SRAM diodes sit up to 162.6 um from their pins (run full-17), because the rows start
+  one macro halo (30 um) from an SRAM's edge and the pins crowd at a 0.5 um pitch. `make
   macro_diodes` holds each pin to the flow's reach of 250 um and each gate to 100 um, well
   above those figures: it checks that each net has its diode, not that the route joins it
-  low.
-- Main's layout was not built from a clean clone in one run: run full-15 ran in the working
-  checkout from an empty build folder, and run full-16 took a copy of its ECO database
-  through the antenna ECO stage. `make gds` from a clean clone of main runs the same stages,
-  but was not run as a whole.
-- Setup slack fell from +0.715 ns (run full-14) to +0.462 ns (runs full-15 and full-16), which
-  share everything up to global route with run full-14; the paths were not read, so it is not
-  known whether the diodes or the routing after them cost it. The target is +0.2 ns.
+  low; the repair limit covers a diode joined high.
+- The ECO's clock balance is judged on the first round's extracted wiring; the later rounds'
+  repairs and routes move the arrivals again, and nothing balances after them (run full-17:
+  latest 3.050 ns and earliest 2.524 ns before the first round's balance, 3.028 and 2.495 ns
+  on the final wiring).
+- Setup slack is +0.330 ns on run full-17, against +0.715 ns on run full-14 and +0.462 ns on
+  runs full-15 and full-16 (target +0.2 ns). Its worst path, read in sign-off's report, runs
+  from the memory BIST's `access_data_q_reg` to reply buffer 2's SRAM through some forty
+  buffers of the tree that carries the BIST data to every SRAM, whose pins all carry a diode
+  now; how much of the loss the diodes cause was not measured.
 - The pads' inputs get no diode of their own; sign-off's antenna check does not check them,
-  and the GDS antenna check found none of them over the limit on run full-15.
+  and the GDS antenna check found none of them over the limit on run full-17.
 
 - The TAP shows BIST done only when two successive `tck` samples of the status agree. A
   fault that made that compare always true would pass every sign-off bench, since zero-delay
@@ -403,7 +435,7 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 
 and numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with the flow platform in
 `$FLOW_HOME/platforms/ihp-sg13g2`.
 
-Test command (what CI runs; 1,776 s with `CI_THREADS=4` at 43af697, beside a flow run on
+Test command (what CI runs; 1,849 s with `CI_THREADS=4` at 1f1329a, beside a flow run on
 8 threads):
 
     bash scripts/ci.sh
@@ -420,9 +452,8 @@ ends with a count of passed and failed steps; any failed step fails it.
 | Command | Result |
 |---|---|
 | `make place` | synthesis, floorplan, scan flops, power grid, placement, scan stitching and the scan-enable tree |
-| `make gds` | clock tree, routing with the SRAMs' antenna diodes, the ECO stage, the antenna ECO stage, fill, seal ring and `build/rocs_chip/final.gds` |
+| `make gds` | clock tree, routing with the SRAMs' antenna diodes and the antenna repair to the flow's limits, the ECO stage with its clock balance, fill, seal ring and `build/rocs_chip/final.gds` |
 | `make signoff` | the whole chain to GDS, `signoff run signoff/rocs_chip.toml --record` and the project's own checks; `RUN_NAME=...` names the run on the maps |
-| `make antenna_eco` | the antenna ECO stage on the ECO stage's database: a diode straight out from each SRAM pin that `flow/antenna_eco.txt` lists, and the pin's net routed again (part of `make gds`) |
 | `make antenna_gds` | the GDS antenna check of `build/rocs_chip/final.gds`, the SRAMs' and pads' insides included, each diode or driver counted only from the level whose metal joins it; fails on any gate over the kit's limits (over half an hour) |
 | `make antenna_gds_cases` | the GDS antenna check on its test layouts: a diode on Metal1 must pass, no diode and a diode joined only through Metal5 must fail at Metal4 |
 | `make macro_diodes` | an antenna diode on the net of each SRAM input pin and of each gate that an SRAM output drives, within the flow's reach; `make macro_diodes_bad` (limits of 0.1 um) must fail |
@@ -446,7 +477,7 @@ ends with a count of passed and failed steps; any failed step fails it.
 | `python3 model/make_cases.py` | regenerates `tests/cases` from the reference model |
 | `python3 model/screen_bound.py` | the in-beam bound for the screen goal |
 
-The layout picture is run full-16's. The drop maps of run full-16 are in [doc/](doc/): `ir_power_virus_VDD.png`,
+The layout picture is run full-17's. The drop maps of run full-17 are in [doc/](doc/): `ir_power_virus_VDD.png`,
 `ir_power_virus_VSS.png` (sign-off's pin voltages at 1.25 times power-virus power) and
 `ir_workload_VDD.png`, `ir_workload_VSS.png` (own analysis of the workload, an estimate),
 each with its scale in mV, its power and the worst point marked.
