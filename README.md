@@ -103,10 +103,9 @@ for sign-off on this item, in a `tool:` row of `signoff/pending`.
 - The flow repairs antennas to a lower limit than the kit's. While it checks and repairs them
   (the repair at global route, the router's rounds after detailed routing, and each ECO
   round's rounds after its routing, which also checks the round's rerouted trunk nets),
-  every level's cumulative limit is
-  lowered by the largest ANTENNAMAXAREACAR of the SRAMs in use and an allowance of 10 for the
-  cells' own Metal1, from 200 to 107.6, and the kit's limits are put back before a stage is
-  saved (`set_repair_antenna_limits` in `flow/setup.tcl`). `repair_antennas -ratio_margin`
+  every level's cumulative limit is lowered by the largest ANTENNAMAXAREACAR of the SRAMs in
+  use and an allowance of 10 for the cells' own Metal1, from 200 to 107.6, and the kit's
+  limits are put back before a stage is saved (`set_repair_antenna_limits` in `flow/setup.tcl`). `repair_antennas -ratio_margin`
   is not used: it scales only the partial-ratio rules, which the kit does not set on the
   metal levels. On run full-17 the repair at global route put in 995 diodes and 399 jumpers,
   the router's rounds after detailed routing 90 diodes and the ECO's three rounds 194, and
@@ -312,7 +311,7 @@ stage) by sign-off with SIGNOFF PASS, the same 29 checks; run full-16 missed the
 target (0.592 ns).
 
 Closed on run full-17 (main, e26976f, one clean-clone `make signoff`) by sign-off with SIGNOFF
-PASS, the same 29 checks, and by every own check with its bad case refused: clock report
+PASS, the same 29 checks, and by every own check, with every bad case refused: clock report
 (skew 0.533 ns, insertion delay 3.028 ns), the tree by level, hold below the clock
 gates, floorplan, scan shift, four-state check, IR maps, the SRAM diodes and the GDS antenna
 check (0 gates over the kit's limits) with its test layouts. Every target of the table is met
