@@ -434,8 +434,8 @@ read_slang, Verilator, Icarus Verilog, KLayout with its Python module, Python 3 
 and numpy, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2` with the flow platform in
 `$FLOW_HOME/platforms/ihp-sg13g2`.
 
-Test command (what CI runs; 1,849 s with `CI_THREADS=4` at 1f1329a, beside a flow run on
-8 threads):
+Test command (what CI runs; 1,429 s with `CI_THREADS=4` at 751ed9c, and 1,849 s at 1f1329a
+beside a flow run on 8 threads):
 
     bash scripts/ci.sh
 
